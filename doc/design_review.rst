@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan of the ingress buffer was reviewed before design work by reviewers who had no
+part in it. They worked concrete cases through it and reported only faults they could
+show. Findings R1 to R9 come from the first review and S1 to S4 from a second one. Every
+finding was fixed in the specification or the Interface note. The covering runs named
+``+test=`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Equal carves on 4-cell boundaries, ports in step and all 64 classes backlogged put
+       every descriptor of 64 cycles into one group under a plain ``a[1:0]`` interleave,
+       while two-cell frames send 0.74 writes per cycle to the same group. Urgency hands
+       the group to the writes, and the reference model reads only 16 cells in the worst
+       64 cycles.
+     - high
+     - Group is ``a[1:0]`` XOR a fold of ``a[10:2]``, one to one. Reads and writes are
+       budgeted together per group. Urgent writes go first in the group round robin.
+     - ``+test=banks`` (aligned start, 64- and 65-byte frames), ``+test=workload``
+   * - R2
+     - With 1,500-byte frames at the required workload a region stays near full.
+       Admitting a frame whenever one cell is free starts it and then cuts it, so only
+       about half of the frames arrive whole and fragments take about a quarter of the
+       port's read slots.
+     - high
+     - Admission once per packet against ``HEADROOM`` (default 48 cells, one maximum
+       frame), regions larger than their headroom, and cuts only for frames longer than
+       the headroom, counted in ``CUTS``.
+     - ``+test=carve`` (1,500-byte frames into oversubscribed regions, one jumbo frame)
+   * - R3
+     - A core reset alone clears the read pointer while the write pointer stays at 20, so
+       20 stale words are read again. A MAC reset steps the Gray write pointer from 17 to
+       0, three bits at one edge, and the core side can capture a value the pointer never
+       held.
+     - high
+     - The pointer pair is one reset unit, reset by the handshake of S4.
+     - ``+test=reset_core``, ``+test=reset_mac`` (pointers away from zero and across the
+       wrap bit, a transfer in the first cycle after the reset)
+   * - R4
+     - Configuration and counter registers behind clock gates enabled by their write or
+       count strobe get no clock edge during reset. They power up unknown and keep their
+       old values through a core reset.
+     - high
+     - The clock-gate wrapper ORs the reset of its flops into the gate enable.
+     - ``+test=defaults`` (register defaults after the core reset alone),
+       ``+test=reset_core``
+   * - R5
+     - Offsets of +150 ps on the SRAM clocks put them at 450 ps against the 350 ps top
+       insertion limit. A 300 +/- 50 ps band spends the whole 100 ps skew limit, and every
+       late picosecond adds hold buffers at 2,208 SRAM inputs.
+     - high
+     - Unscheduled core flops aimed at 280 +/- 35 ps. Offsets at the top early only,
+       from -30 to -150 ps.
+     - The project's clock scripts for insertion, skew and scheduled offsets, and its
+       hold-area script at FF (not yet written)
+   * - R6
+     - The descriptor credit loop takes five cycles, so with four FIFO entries a single
+       backlogged port, the other seven idle, is read at 0.8 per cycle.
+     - medium
+     - Eight entries per port. The loop is written cycle by cycle in the specification.
+     - ``+test=single_port``
+   * - R7
+     - After a short ``apb_rst_n`` pulse the APB half clears its request 20 to 30 ns
+       later, but a core-side copy of the reset acts in about 4 ns. The core half then
+       sees the old request again and repeats the write, or captures address and data
+       while they are cleared.
+     - medium
+     - The core half is reset from the APB half's synchronized reset, carried into the
+       core clock, and accepts a request only after seeing it low since reset. The
+       address and data hold registers have no reset.
+     - ``+test=reset_apb`` (pulses of 1 to 5 APB cycles at each phase of a write and a
+       read)
+   * - R8
+     - A 65-byte frame takes three cells for 85 bytes on the wire. Eight ports at line
+       rate then write 1.66 cells per cycle with Ethernet gaps and 1.76 with no gaps on
+       the bus, not 1.47.
+     - medium
+     - Throughput is budgeted per group at 1.76 writes and one read per cycle, 0.69
+       accesses per group and cycle.
+     - ``+test=banks`` (65-byte frames), ``+test=workload``
+   * - R9
+     - The write lanes (about 4,600 cells), the metadata decode and read select (about
+       7,500), repeaters on the wide buses (about 4,000) and SRAM hold buffers (about
+       4,400) put the top near 31,000 cells, 1.7 times the first estimate of 18,000, and
+       the block near 191,000.
+     - medium
+     - Estimates restated, metadata clock-gated by row group, and ``CLASSES`` set within
+       4 to 8 after the first count.
+     - First synthesis count (runs/)
+   * - S1
+     - With eight live classes and equal carves each region has 32 cells, fewer than the
+       default headroom of 48 cells, so every packet of every class is a tail drop.
+     - high
+     - Regions can be disabled (zero size). The reset carve enables four 64-cell regions
+       per port, and the default maps send all traffic to them.
+     - ``+test=defaults``, ``+test=carve``
+   * - S2
+     - Class 0 holds cells 0 to 19 when software moves it to cells 128 to 191 and gives
+       class 1 cells 0 to 95. Class 1's writes then land on class 0's unread cells, and
+       class 0's head points outside its new region.
+     - high
+     - ``BASE`` and ``LIMIT`` are staged and take effect together once the class holds no
+       cell and has no open packet. New packets of the class are tail drops meanwhile,
+       and ``CLASS_STATUS`` shows a pending bit.
+     - ``+test=carve``
+   * - S3
+     - A 48-bit octet count at 0xFFFF_FFF0 is read low word first, and a 64-byte packet
+       is counted before the high word is read. The high word then reads 1, and the pair
+       is 4 GiB too high.
+     - medium
+     - A read of ``OCTETS_LO`` captures bits 47:32 of the same count into
+       ``OCTETS_HI``.
+     - ``+test=workload`` (counter pairs against the scoreboard). The carry past 2^32
+       octets is covered by the reference model only, because a bench run cannot count
+       4 GiB.
+   * - S4
+     - Neither FIFO pointer has a reset. At power-up the write and read pointers hold
+       any values, and the core side reads the words between them as data.
+     - high
+     - The MAC side clears its write pointer once it sees the core side down and reports
+       parked. The core side loads its read pointer from the settled write pointer and
+       then comes up.
+     - ``+test=reset_mac``, ``+test=reset_core``, and the power-up of every run
