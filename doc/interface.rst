@@ -122,6 +122,8 @@ port                   dir   width meaning
 ``test_mode``          in    1
 ``scan_in``            in    6     chain 0 is the MAC-side chain, 1 to 5 the core side
 ``scan_out``           out   6
+``port_index``         in    3     the port number N, tied at the top; sets the
+                                   reset carve
 ====================== ===== ===== ===================================================
 
 Every output of the partition comes from a register. ``core_rst_n`` is already
@@ -195,10 +197,13 @@ accepted         admitted and written whole                            class ``P
 ================ ==================================================== =================
 
 A runt is recognised before anything else. A packet that ends with ``err``, that breaks
-framing (a ``sop`` inside a packet closes the open packet), or that loses words at a full
-MAC FIFO is written and counted as usual, ends with an error flag on its last cell, and
-is also counted in the port's ``ERRORS``; one that lost words is counted in
-``OVERFLOWS`` as well. Words outside a packet (``valid`` without a preceding ``sop``)
+framing (a ``sop`` inside a packet closes the open packet), that was open when its MAC
+side went down, or that loses words at a full MAC FIFO is written and counted as usual,
+ends with an error flag on its last cell, and is also counted in the port's ``ERRORS``;
+one that lost words is counted in ``OVERFLOWS`` as well. At overflow, the last word that
+still finds an entry is written as the errored end. Packets that find no entry at all are
+lost whole; one or more such packets in a row count once in ``OVERFLOWS`` and ``ERRORS``,
+when the next packet's first word is written. Words outside a packet (``valid`` without a preceding ``sop``)
 are discarded.
 
 Classification. The class is taken at the first cell of a packet (its first 32 bytes):
@@ -212,7 +217,10 @@ Admission. A class region is the cells ``BASE`` to ``LIMIT`` of that class, used
 circular FIFO; its size is ``LIMIT - BASE + 1``, and its free count is the size less the
 occupancy. A packet is admitted at its first cell if the region is enabled, no carve
 change is pending on the class, and the free count is at least ``max(HEADROOM, 2)``.
-Otherwise it is a tail drop. The assembler holds one cell back until the next cell of the
+Otherwise it is a tail drop. The free count used is the one registered in the cycle
+before the first cell is classified, so a credit returned in that cycle counts from the
+next packet on, and a carve change that has just taken effect refuses admission for one
+cycle. The assembler holds one cell back until the next cell of the
 packet arrives or the packet ends:
 
 * the next cell arrives and at least two cells are free: the held cell is written;
@@ -240,17 +248,20 @@ Read scheduling
 A 64-slot calendar names a port for each core cycle. The slot counter is 0 in the first
 core cycle out of reset and advances by one every cycle. A port is eligible when it has
 a descriptor at the top, its ``PAUSE`` bit is clear, and no urgent write waits for the
-group of its next descriptor. If the slot's port is eligible it is granted; otherwise
+group of its next descriptor. An urgent write waits for group ``g`` in cycle ``t`` when
+its head entry, with ``wr_urgent`` high, was offered for ``g`` in cycle ``t-1`` and not
+placed then. The one-cycle delay keeps the partitions' pins out of the grant loop. If the slot's port is eligible it is granted; otherwise
 the slot goes to the eligible port with the highest ``WEIGHT``, and among equal weights
-round robin, starting after the last port granted this way. A port with weight 0 never
+round robin, starting after the last port granted this way (at port 0 after reset). A port with weight 0 never
 takes another port's slot. If no port is eligible no read is made.
 
 A cell granted in slot cycle ``t`` appears on ``cell_*`` in cycle ``t+6``.
 
 Writes are placed in the same cycle: each of the three groups that the read does not
 use (all four without a read) takes at most one head entry that targets it, urgent ones
-first, then round robin over ports. A port whose write was granted in the previous cycle
-is skipped. A cell is never dropped because of a bank conflict.
+first, then round robin over ports, starting after the last port placed in that group
+(at port 0 after reset). A port whose write was granted in the previous cycle is
+skipped. A cell is never dropped because of a bank conflict.
 
 Registers
 ---------
@@ -258,8 +269,8 @@ Registers
 All registers are 32 bits wide and are reset by ``core_rst_n``; ``apb_rst_n`` keeps them.
 Unlisted bits read 0 and ignore writes. An access to an unlisted address, to a class
 block at or above ``CLASSES``, or any access while the core is in reset, ends with
-``apb_pslverr`` high, writes nothing and reads 0. Counters are read only; writes to them
-are errors. They wrap.
+``apb_pslverr`` high, writes nothing and reads 0. A write to a read-only register
+(``ID``, status registers and counters) is an error too. Counters wrap.
 
 Top registers (0x0000 to 0x0FFF):
 
@@ -293,7 +304,7 @@ offset         name                 type reset          fields
 0x108+0x20c    ``HEADROOM[c]``      RW   48             [10:0] cells
 0x10C+0x20c    ``XOFF[c]``          RW   0x7FF          [10:0] cells
 0x110+0x20c    ``XON[c]``           RW   0              [10:0] cells
-0x114+0x20c    ``CLASS_STATUS[c]``  RO   0              [10:0] occupancy, [16] XOFF state,
+0x114+0x20c    ``CLASS_STATUS[c]``  RO   0              [11:0] occupancy, [16] XOFF state,
                                                         [17] carve change pending,
                                                         [18] packet open
 0x400+0x20c    ``PKTS[c]``          RO   0              accepted packets

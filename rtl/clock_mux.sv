@@ -15,13 +15,13 @@ module clock_mux (
     .Y (mode_n)
   );
 
-  NAND2xp5_ASAP7_75t_R u_func_nand (
+  NAND2x1_ASAP7_75t_R u_func_nand (
     .A (func_clk),
     .B (mode_n),
     .Y (func_n)
   );
 
-  NAND2xp5_ASAP7_75t_R u_test_nand (
+  NAND2x1_ASAP7_75t_R u_test_nand (
     .A (test_clk),
     .B (test_mode),
     .Y (test_n)

@@ -1,0 +1,157 @@
+// Packet buffer: four bank groups of four 256x128 macros and the read mux.
+module top_packet_buffer
+  import ingress_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  // READ
+  input  logic                              read_valid,
+  input  logic [1:0]                        read_group,
+  input  logic [ADDR_BITS-1:0]              read_addr,
+  // WRITES FROM THE LANES
+  input  logic [GROUPS-1:0]                 lane_valid,
+  input  logic [GROUPS-1:0][ADDR_BITS-1:0]  lane_addr,
+  input  logic [GROUPS-1:0][CELL_BITS-1:0]  lane_data,
+  // READ DATA, THREE EDGES AFTER THE READ
+  output logic [CELL_BITS-1:0]              read_data
+);
+
+  localparam int HALF_BITS = CELL_BITS / 2;
+
+  logic [GROUPS-1:0][1:0]                 source;        // group and depth half of the read, at the group registers
+  logic [GROUPS-1:0][1:0]                 source_sram;   // the same, beside the macro outputs
+  logic [GROUPS-1:0][1:0][CELL_BITS-1:0]  macro_data;
+  logic [CELL_BITS-1:0]                   selected;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic                 read_hit;
+    logic                 access;
+    logic [ADDR_BITS-3:0] access_row;    // depth half and macro row
+    logic [1:0]           half_enable;
+    logic                 write;
+    logic [7:0]           row;
+    logic                 data_clk;
+    logic [CELL_BITS-1:0] write_data;
+
+    // GROUP REGISTERS
+    // The scheduler gives a group to one read or one write per cycle.
+    assign read_hit    = read_valid && read_group == 2'(g);
+    assign access      = read_hit || lane_valid[g];
+    assign access_row  = read_hit ? read_addr[ADDR_BITS-1:2] : lane_addr[g][ADDR_BITS-1:2];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        half_enable <= '0;
+        write       <= 1'b0;
+        source[g]   <= '0;
+      end else begin
+        half_enable <= {access && access_row[8], access && !access_row[8]};
+        write       <= lane_valid[g] && !read_hit;
+        source[g]   <= {read_hit && read_addr[10], read_hit && !read_addr[10]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      row <= access_row[7:0];
+    end
+
+    clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (lane_valid[g]),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      write_data <= lane_data[g];
+    end
+
+    // MACROS
+    // Bits 127:0 of a cell sit in the low macro of a pair, 255:128 in the high.
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      sram_256x128 u_low (
+        .clk        (clk),
+        .enable     (half_enable[h]),
+        .write      (write),
+        .address    (row),
+        .write_data (write_data[HALF_BITS-1:0]),
+        .read_data  (macro_data[g][h][HALF_BITS-1:0])
+      );
+
+      sram_256x128 u_high (
+        .clk        (clk),
+        .enable     (half_enable[h]),
+        .write      (write),
+        .address    (row),
+        .write_data (write_data[CELL_BITS-1:HALF_BITS]),
+        .read_data  (macro_data[g][h][CELL_BITS-1:HALF_BITS])
+      );
+    end
+  end
+
+  // READ MUX
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_sram <= '0;
+    end else begin
+      source_sram <= source;
+    end
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int h = 0; h < 2; h++) begin
+        selected = selected | (macro_data[g][h] & {CELL_BITS{source_sram[g][h]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_data <= selected;
+  end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // Reads and writes reach the macros two edges after these inputs, so their
+  // order here is their order at the macros. A cell holds data from its
+  // write until its read.
+  logic [(1 << ADDR_BITS)-1:0] holds_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holds_data <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (lane_valid[g]) begin
+          holds_data[lane_addr[g]] <= 1'b1;
+        end
+      end
+      if (read_valid) begin
+        holds_data[read_addr] <= 1'b0;
+      end
+    end
+  end
+
+  write_before_read_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_valid |-> holds_data[read_addr])
+    else $error("read of cell %0d before its write", read_addr);
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_check
+    read_before_reuse_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      lane_valid[g] |-> !holds_data[lane_addr[g]])
+      else $error("cell %0d written again before its read", lane_addr[g]);
+
+    access_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(lane_valid[g] && read_valid && read_group == 2'(g)))
+      else $error("read and write in group %0d in one cycle", g);
+
+    read_group_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      read_valid |-> cell_group(read_addr) == read_group)
+      else $error("read of a cell outside its group");
+  end
+`endif
+
+endmodule

@@ -1,0 +1,101 @@
+// Core-clock register bus to the top registers and the eight partitions.
+module top_reg_bus
+  import ingress_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  // REQUEST, HELD UNTIL BUS_DONE
+  input  logic                  bus_req,
+  input  logic                  bus_write,
+  input  logic [15:2]           bus_addr,
+  input  logic [31:0]           bus_wdata,
+  output logic                  bus_done,
+  output logic [31:0]           bus_rdata,
+  output logic                  bus_err,
+  // SHARED REQUEST LINES
+  output logic                  reg_write,
+  output logic [11:0]           reg_addr,
+  output logic [31:0]           reg_wdata,
+  // TOP REGISTERS
+  output logic                  top_req,
+  input  logic                  top_ack,
+  input  logic [31:0]           top_rdata,
+  input  logic                  top_err,
+  // PARTITIONS
+  output logic [PORTS-1:0]      port_req,
+  input  logic [PORTS-1:0]      port_ack,
+  input  logic [PORTS-1:0][31:0] port_rdata,
+  input  logic [PORTS-1:0]      port_err
+);
+
+  logic [3:0]  block;
+  logic        unmapped;
+  logic        busy;
+  logic        any_ack;
+  logic [31:0] ack_rdata;
+  logic        ack_err;
+
+  // DECODE
+  // Block 0 holds the top registers and block N+1 port N. Higher blocks are unmapped.
+  assign block    = bus_addr[15:12];
+  assign unmapped = block > 4'(PORTS);
+
+  // ANSWER
+  always_comb begin
+    any_ack   = top_ack;
+    ack_rdata = top_rdata & {32{top_ack}};
+    ack_err   = top_err && top_ack;
+    for (int p = 0; p < PORTS; p++) begin
+      any_ack   = any_ack | port_ack[p];
+      ack_rdata = ack_rdata | (port_rdata[p] & {32{port_ack[p]}});
+      ack_err   = ack_err | (port_err[p] && port_ack[p]);
+    end
+  end
+
+  // REQUEST AND ANSWER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy      <= 1'b0;
+      top_req   <= 1'b0;
+      port_req  <= '0;
+      bus_done  <= 1'b0;
+      bus_rdata <= '0;
+      bus_err   <= 1'b0;
+    end else begin
+      top_req   <= bus_req && block == 4'd0;
+      bus_done  <= 1'b0;
+      bus_rdata <= '0;
+      bus_err   <= 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        port_req[p] <= bus_req && block == 4'(p + 1);
+      end
+
+      if (bus_req && unmapped) begin
+        bus_done <= 1'b1;
+        bus_err  <= 1'b1;
+      end else if (bus_req) begin
+        busy <= 1'b1;
+      end else if (busy && any_ack) begin
+        busy      <= 1'b0;
+        bus_done  <= 1'b1;
+        bus_rdata <= ack_rdata;
+        bus_err   <= ack_err;
+      end
+    end
+  end
+
+  // Shared lines hold until the next request. Bits 1:0 of the address are
+  // not decoded anywhere.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_write <= 1'b0;
+      reg_addr  <= '0;
+      reg_wdata <= '0;
+    end else if (bus_req) begin
+      reg_write <= bus_write;
+      reg_addr  <= {bus_addr[11:2], 2'b00};
+      reg_wdata <= bus_wdata;
+    end
+  end
+
+endmodule
