@@ -1,0 +1,35 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP CELL AREAS AND MESH
+# Rails and M5 straps stop at the keep-out, whose routing blockage the grid
+# honours; M8 and M9 pass over it. M6 and M7 stay free for the top's wires.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 12.0 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+# Cut pitches keep the stacked V6 cuts and the M8 to M9 cuts apart by the
+# deck's spacing, which the generator's default arrays break.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Their supply pins are M6 straps, reached from the M9 straps by via stacks.
+define_pdn_grid -name partition -macro -cells ingress_port -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch 0.114
+
+# PACKET BUFFER MACROS
+# M5 straps over each macro cross its M4 supply pins and the M8 mesh.
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \
+  -halo {1.08 0 1.08 0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+
+pdngen

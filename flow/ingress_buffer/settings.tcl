@@ -1,0 +1,60 @@
+source flow/asap7.tcl
+
+# DESIGN
+set design ingress_buffer
+set func_sdc constraints/ingress_buffer.func.sdc
+
+# MACROS
+# Packet buffer SRAMs and the hardened partition, whose views the make file
+# names: those of the partition's flow, or stand-ins from its placement.
+set sram_macro fakeram_256x128
+set macro_lefs [list $platform_dir/lef/$sram_macro.lef]
+set macro_libs [list $platform_dir/lib/NLDM/$sram_macro.lib]
+if {[info exists ::env(PORT_LEF)] && $::env(PORT_LEF) ne ""} {
+  lappend macro_lefs $::env(PORT_LEF)
+}
+if {[info exists ::env(PORT_LIB)] && $::env(PORT_LIB) ne ""} {
+  lappend macro_libs $::env(PORT_LIB)
+}
+
+# FLOORPLAN
+set die_width 480.0
+set die_height 240.0
+set core_margin 1.08
+set keepout {246 54 330 138}
+set min_routing_layer M2
+set max_routing_layer M7
+set edge_space 3.0
+set max_channel 12.0
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+
+# PACKET BUFFER PAIRS
+# Group and depth half of each pair, west to east; the first five stand west
+# of the keep-out. The pin channel of a pair holds its group registers.
+set pair_order {{0 0} {0 1} {1 0} {1 1} {2 0} {2 1} {3 0} {3 1}}
+set west_pairs 5
+set pin_channel 9.072
+
+# SPINE
+# The lanes and the east read data cross under the keep-out in a corridor that
+# takes only their repeaters, above the strip that holds the output registers.
+# The slot arbiter and the bank scheduler close one-cycle loops, so their
+# registers are held together just west of the corridor, near the middle of
+# the partition row. The register bus drives all eight partitions in one
+# cycle, so its registers stand there too.
+set spine_corridor {246 10.8 330 52.92}
+set schedule_region {170 24.3 244 52.92}
+set schedule_units {u_slot_arbiter.* u_bank_scheduler.* u_reg_bus.*}
+
+# TAPS
+set tap_distance 25
+
+# SCAN
+# The partitions own chains 0 to 47. The top's core registers fill chains 48 to
+# 58 and its APB registers chain 59.
+set scan_chains {core_clk {48 49 50 51 52 53 54 55 56 57 58} apb_clk {59}}
+set scan_max_flops 1000
+
+# PLACEMENT
+set place_density 0.55

@@ -1,0 +1,89 @@
+source flow/asap7.tcl
+source $::env(FLOW_SETTINGS)
+set build_dir $::env(FLOW_BUILD)
+
+# NETLIST
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_verilog $build_dir/synth/synth.v
+link_design $design
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# OUTLINE
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set rows [expr {int(ceil($cell_area / $core_utilization / $die_width / $row_height))}]
+set die_height [expr {$rows * $row_height}]
+puts "synthesized area [format %.1f $cell_area] um2, die $die_width x [format %.2f $die_height] um"
+initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height"
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+# FIFO MACROS
+# Macro corners are snapped to 0.432 um across and 2.16 um up, so that the pins
+# stay on M4 tracks and the edges on sites and rows. The outer macros sit flush
+# with the die edges and the middle one is centered. The west one is mirrored to
+# face its pins east, into the channel that it shares with the middle one.
+set macro_names [lsort [lmap inst $macros {$inst getName}]]
+set macro_width [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}]
+set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
+set band_y [expr {floor(($macro_band_top * $die_height - $macro_height) / 2.16) * 2.16}]
+set middle_x [expr {floor(($die_width - $macro_width) / 2 / 0.432) * 0.432}]
+set east_x [expr {floor(($die_width - $macro_width) / 0.432) * 0.432}]
+place_macro -macro_name [lindex $macro_names 0] -location "0 $band_y" -orientation MY -exact
+place_macro -macro_name [lindex $macro_names 1] -location "$middle_x $band_y" -orientation R0 -exact
+place_macro -macro_name [lindex $macro_names 2] -location "$east_x $band_y" -orientation R0 -exact
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+}
+
+# TAPS
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# POWER GRID
+source flow/ingress_port_grid.tcl
+
+# PINS
+# The M5 straps run to both pin edges, where their via stacks meet the rails.
+# Signal pins keep clear of them, so that the router can reach every pin.
+set strap_exclusions {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $pin_layer} {
+        continue
+      }
+      set low [expr {double([$wire xMin]) / $dbu - $pin_strap_clearance}]
+      set high [expr {double([$wire xMax]) / $dbu + $pin_strap_clearance}]
+      lappend strap_exclusions -exclude top:$low-$high -exclude bottom:$low-$high
+    }
+  }
+}
+set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
+set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
+place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 1.0 {*}$strap_exclusions
+
+# SAVE
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def
+report_design_area

@@ -1,0 +1,105 @@
+# TOP FLOW
+# The top runs the partition's placement stages with its own settings and
+# floorplan. Each stage runs again only when the hash of its inputs differs from
+# the key that its last good run left.
+include tools/top.mk
+
+TOP_BUILD := $(BUILD)/ingress_buffer
+TOP_SDC := constraints/ingress_buffer.func.sdc
+TOP_RTL ?= rtl/ingress_pkg.sv $(filter-out rtl/ingress_pkg.sv,$(wildcard rtl/*.sv))
+TOP_SETTINGS := flow/ingress_buffer/settings.tcl
+TOP_KIT := flow/asap7.tcl $(TOP_SETTINGS)
+TOP_STAGE_COMMON := $(TOP_KIT) $(TOP_SDC) flow/open_stage.tcl
+
+# PARTITION VIEWS
+# The partition's flow writes its abstract and timing views. Until it has,
+# views of its latest placement stand in: an abstract with every partition
+# layer blocked and a slow timing model from placed wires and ideal clocks.
+PORT_VIEW_LEF ?= $(PORT_BUILD)/views/ingress_port.lef
+PORT_VIEW_LIB ?= $(PORT_BUILD)/views/ingress_port_slow.lib
+TOP_PORT_VIEWS := $(TOP_BUILD)/port_views
+ifeq ($(wildcard $(PORT_VIEW_LEF)),)
+top_port_lef = $(TOP_PORT_VIEWS)/ingress_port.lef
+top_port_lib = $(TOP_PORT_VIEWS)/ingress_port_slow.lib
+else
+top_port_lef = $(PORT_VIEW_LEF)
+top_port_lib = $(wildcard $(PORT_VIEW_LIB))
+endif
+
+top-%: export FLOW_SETTINGS := $(TOP_SETTINGS)
+top-%: export FLOW_BUILD := $(TOP_BUILD)
+top-%: export PORT_LEF = $(top_port_lef)
+top-%: export PORT_LIB = $(top_port_lib)
+
+# Synthesis keeps the partitions as black boxes, so it never waits for their views.
+top-synth: export PORT_LEF =
+top-synth: export PORT_LIB =
+
+# $(1) stage name, $(2) input files, $(3) command
+define top_keyed_stage
+@mkdir -p $(TOP_BUILD)
+@key=$$($(call stage_key,$(2))); \
+if [ "$$key" = "$$(cat $(TOP_BUILD)/$(1).key 2>/dev/null)" ]; then \
+  echo "top $(1): inputs unchanged"; \
+else \
+  echo "top $(1): running"; \
+  rm -f $(TOP_BUILD)/$(1).key; \
+  $(3); \
+  echo "$$key" > $(TOP_BUILD)/$(1).key; \
+fi
+endef
+
+.PHONY: top-synth top-port-view top-floorplan top-gpl top-repair top-place top-early top-image top-check
+
+# SYNTHESIS
+top_synth_inputs = $(TOP_RTL) $(TOP_SDC) $(TOP_KIT) tools/synth.tcl tools/top_synth.tcl
+top_synth_command = mkdir -p $(TOP_BUILD)/synth \
+  && $(call synthesize_top,$(TOP_SETTINGS),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_RTL))
+top-synth:
+	$(call top_keyed_stage,synth,$(top_synth_inputs),$(top_synth_command))
+
+# PARTITION VIEWS
+top_port_views_command = mkdir -p $(TOP_PORT_VIEWS) \
+  && PORT_DB=$(PORT_BUILD)/4_detail_place.odb PORT_ABSTRACT=$(top_port_lef) PORT_MODEL=$(top_port_lib) \
+     $(call layout_stage,flow/ingress_buffer/port_views.tcl,$(TOP_PORT_VIEWS)/port_views.log)
+ifeq ($(wildcard $(PORT_VIEW_LEF)),)
+top-port-view: port-place
+	$(call top_keyed_stage,port_views,$(PORT_BUILD)/4_detail_place.odb $(PORT_KIT) $(PORT_SDC) flow/ingress_buffer/port_views.tcl,$(top_port_views_command))
+else
+top-port-view:
+	@echo "top partition views: $(PORT_VIEW_LEF) $(top_port_lib)"
+endif
+
+# FLOORPLAN, SCAN FLOPS, MACROS, TAPS, POWER GRID AND PINS
+top_floorplan_inputs = $(TOP_BUILD)/synth/synth.v $(TOP_KIT) $(TOP_SDC) $(top_port_lef) $(top_port_lib) \
+  flow/ingress_buffer/floorplan.tcl flow/ingress_buffer/power_grid.tcl flow/scan_swap.tcl
+top-floorplan: top-synth top-port-view
+	$(call top_keyed_stage,1_floorplan,$(top_floorplan_inputs),$(call layout_stage,flow/ingress_buffer/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log))
+
+# GLOBAL PLACEMENT AND SCAN STITCHING
+top_gpl_inputs = $(TOP_BUILD)/1_floorplan.odb $(TOP_STAGE_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
+top-gpl: top-floorplan
+	$(call top_keyed_stage,2_global_place,$(top_gpl_inputs),$(call layout_stage,flow/global_place.tcl,$(TOP_BUILD)/2_global_place.log))
+
+# REPAIR AND DETAILED PLACEMENT
+top_repair_inputs = $(TOP_BUILD)/2_global_place.odb $(TOP_STAGE_COMMON) flow/repair.tcl
+top-repair: top-gpl
+	$(call top_keyed_stage,3_repair,$(top_repair_inputs),$(call layout_stage,flow/repair.tcl,$(TOP_BUILD)/3_repair.log))
+
+top_place_inputs = $(TOP_BUILD)/3_repair.odb $(TOP_STAGE_COMMON) flow/detail_place.tcl
+top-place: top-repair
+	$(call top_keyed_stage,4_detail_place,$(top_place_inputs),$(call layout_stage,flow/detail_place.tcl,$(TOP_BUILD)/4_detail_place.log))
+
+# PICTURE
+top-image: top-place
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/ingress_buffer/image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+# EARLY SIGN-OFF
+# CI does not place the top, so its constraints are checked on the netlist.
+top-early: top-synth
+	signoff run signoff/ingress_buffer.toml --early $(TOP_BUILD)/synth/synth.v
+
+# FLOORPLAN RULES
+top-check: top-place
+	$(PYTHON) scripts/check_floorplan.py --def $(TOP_BUILD)/4_detail_place.def \
+	  --settings $(TOP_SETTINGS) --rules flow/ingress_buffer.rules.json
