@@ -86,7 +86,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -161,6 +161,7 @@
       "+test=defaults",
       "+test=classify",
       "+test=carve",
+      "+test=pfc",
       "+test=calendar",
       "+test=banks",
       "+test=single_port",

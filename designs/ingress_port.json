@@ -77,6 +77,7 @@
       "+test=defaults",
       "+test=classify",
       "+test=carve",
+      "+test=pfc",
       "+test=calendar",
       "+test=banks",
       "+test=single_port",

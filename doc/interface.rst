@@ -200,7 +200,8 @@ A runt is recognised before anything else. A packet that ends with ``err``, that
 framing (a ``sop`` inside a packet closes the open packet), that was open when its MAC
 side went down, or that loses words at a full MAC FIFO is written and counted as usual,
 ends with an error flag on its last cell, and is also counted in the port's ``ERRORS``;
-one that lost words is counted in ``OVERFLOWS`` as well. At overflow, the last word that
+one that lost words is counted in ``OVERFLOWS`` as well. ``ERRORS`` counts every packet
+that ends in error, whatever its outcome, a runt included. At overflow, the last word that
 still finds an entry is written as the errored end. Packets that find no entry at all are
 lost whole; one or more such packets in a row count once in ``OVERFLOWS`` and ``ERRORS``,
 when the next packet's first word is written. Words outside a packet (``valid`` without a preceding ``sop``)
@@ -233,7 +234,8 @@ A cell counts in its class's occupancy from the moment it enters write staging u
 top returns its credit.
 
 PFC. Each class has an XOFF state, set at the edge after the occupancy reaches ``XOFF``
-or more and cleared at the edge after it falls to ``XON`` or less. ``pfc_xoff[p]`` is the
+or more and cleared at the edge after it falls to ``XON`` or less. If both hold, as
+with ``XON`` at or above ``XOFF``, the state is set. ``pfc_xoff[p]`` is the
 XOFF state of class ``PCP_MAP[p]`` (0 for an unmapped class), from a register.
 
 Urgency. ``wr_urgent`` is high while the MAC FIFO, as the core side sees it, holds more
@@ -377,7 +379,9 @@ reset alone                  what is seen
                              registers return to their reset values; APB accesses end
                              with ``pslverr``; each MAC side drops words until the core
                              side is up again and a new packet starts
-``macN_rx_rst_n``            port N's MAC side drops its words; the open packet of that
+``macN_rx_rst_n``            port N's MAC side drops its words once the reset has
+                             passed its three-stage synchronizer (words sampled
+                             before that are taken); the open packet of that
                              port is closed as errored; other ports and the core go on;
                              after the reset, words are taken from the first ``sop``
                              after the core side has realigned the FIFO
