@@ -26,30 +26,38 @@ module top_cell_metadata
   logic [3:0]                          block_index;
 
   // STORAGE
-  // A cell sits in group g at row a[10:2]. Each cell has its own clock gate,
-  // which takes the place of a load-enable mux on both of its flops.
+  // A cell sits in group g at row a[10:2]. Each row group of eight cells has
+  // one clock gate, and a write selects its cell inside the group.
+  localparam int GATE_ROWS = 8;
+  localparam int GATES     = ROWS / GATE_ROWS;
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [ADDR_BITS-3:0] write_row;
 
     assign write_row = lane_addr[g][ADDR_BITS-1:2];
 
-    for (genvar r = 0; r < ROWS; r++) begin : g_row
-      logic       row_clk;
-      logic [1:0] stored;
+    for (genvar k = 0; k < GATES; k++) begin : g_gate
+      logic gate_clk;
 
       clock_gate u_row_gate (
         .clk       (clk),
-        .enable    (lane_valid[g] && write_row == (ADDR_BITS-2)'(r)),
+        .enable    (lane_valid[g] && write_row[ADDR_BITS-3:3] == (ADDR_BITS-5)'(k)),
         .rst_n     (1'b1),
         .scan_en   (scan_en),
-        .gated_clk (row_clk)
+        .gated_clk (gate_clk)
       );
 
-      always_ff @(posedge row_clk) begin
-        stored <= lane_meta[g];
-      end
+      for (genvar r = 0; r < GATE_ROWS; r++) begin : g_row
+        logic [1:0] stored;
 
-      assign meta[g][r] = stored;
+        always_ff @(posedge gate_clk) begin
+          if (write_row[2:0] == 3'(r)) begin
+            stored <= lane_meta[g];
+          end
+        end
+
+        assign meta[g][GATE_ROWS * k + r] = stored;
+      end
     end
   end
 
