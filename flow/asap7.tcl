@@ -25,6 +25,11 @@ set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 # Scan flops come only from the swap, so synthesis leaves them out too.
 set synth_dont_use [concat $dont_use {SDFH* SDFL*}]
 
+# The hold buffers are slow, weak repeaters, and buffer_ports and the repairs
+# pick them as the smallest buffer. Placement and setup repair leave them out,
+# so that only hold repair behind the clock tree uses them.
+set hold_buffers {HB*xp67_ASAP7_75t_*}
+
 # ROWS AND TAPS
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R

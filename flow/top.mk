@@ -77,16 +77,18 @@ top-floorplan: top-synth top-port-view
 	$(call top_keyed_stage,1_floorplan,$(top_floorplan_inputs),$(call layout_stage,flow/ingress_buffer/floorplan.tcl,$(TOP_BUILD)/1_floorplan.log))
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
-top_gpl_inputs = $(TOP_BUILD)/1_floorplan.odb $(TOP_STAGE_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
+# The floorplan database holds no timing, so the partition's timing view keys
+# the timed stages below as well.
+top_gpl_inputs = $(TOP_BUILD)/1_floorplan.odb $(TOP_STAGE_COMMON) $(top_port_lib) flow/global_place.tcl flow/scan_stitch.tcl
 top-gpl: top-floorplan
 	$(call top_keyed_stage,2_global_place,$(top_gpl_inputs),$(call layout_stage,flow/global_place.tcl,$(TOP_BUILD)/2_global_place.log))
 
 # REPAIR AND DETAILED PLACEMENT
-top_repair_inputs = $(TOP_BUILD)/2_global_place.odb $(TOP_STAGE_COMMON) flow/repair.tcl
+top_repair_inputs = $(TOP_BUILD)/2_global_place.odb $(TOP_STAGE_COMMON) $(top_port_lib) flow/repair.tcl
 top-repair: top-gpl
 	$(call top_keyed_stage,3_repair,$(top_repair_inputs),$(call layout_stage,flow/repair.tcl,$(TOP_BUILD)/3_repair.log))
 
-top_place_inputs = $(TOP_BUILD)/3_repair.odb $(TOP_STAGE_COMMON) flow/detail_place.tcl
+top_place_inputs = $(TOP_BUILD)/3_repair.odb $(TOP_STAGE_COMMON) $(top_port_lib) flow/detail_place.tcl
 top-place: top-repair
 	$(call top_keyed_stage,4_detail_place,$(top_place_inputs),$(call layout_stage,flow/detail_place.tcl,$(TOP_BUILD)/4_detail_place.log))
 

@@ -41,11 +41,11 @@ set pin_channel 9.072
 # takes only their repeaters, above the strip that holds the output registers.
 # The slot arbiter and the bank scheduler close one-cycle loops, so their
 # registers are held together just west of the corridor, near the middle of
-# the partition row. The register bus drives all eight partitions in one
-# cycle, so its registers stand there too.
+# the partition row. The register bus is left out: its port stage has to
+# stand beside each partition.
 set spine_corridor {246 10.8 330 52.92}
 set schedule_region {170 24.3 244 52.92}
-set schedule_units {u_slot_arbiter.* u_bank_scheduler.* u_reg_bus.*}
+set schedule_units {u_slot_arbiter.* u_bank_scheduler.*}
 
 # TAPS
 set tap_distance 25
@@ -55,6 +55,7 @@ set tap_distance 25
 # 58 and its APB registers chain 59.
 set scan_chains {core_clk {48 49 50 51 52 53 54 55 56 57 58} apb_clk {59}}
 set scan_max_flops 1000
+set stitch_after_timing 1   ;# flops move far across the die
 
 # PLACEMENT
 set place_density 0.55
