@@ -313,17 +313,31 @@ module port_assembler
     end
   end
 
+
+  // CHECKS
+  // Assertions start once this module has seen its reset, so that a random
+  // start state in simulation is not judged before the reset has acted.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take & ~word_sop) || pkt_active)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(take & ~word_sop) || pkt_active)
     else $error("word outside a packet reached the assembler");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || ~pkt_active)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !start || ~pkt_active)
     else $error("packet start inside an open packet");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push_held || held_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !push_held || held_valid)
     else $error("cell push with no held cell");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !class_done || class_wait)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !class_done || class_wait)
     else $error("class result outside the admission wait");
 
 endmodule

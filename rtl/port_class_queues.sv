@@ -134,16 +134,30 @@ module port_class_queues
     assign admit_ok[class_index]   = admit_flag;
     assign xoff_state[class_index] = xoff_flag;
 
+
+  // CHECKS
+  // Assertions start once this module has seen its reset, so that a random
+  // start state in simulation is not judged before the reset has acted.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
     // ASSERTIONS
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
                      occupancy[class_index] <= {1'b0, limit - base} + 12'd1)
       else $error("class occupancy above its region size");
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
                      occupancy[class_index] + free == {1'b0, limit - base} + 12'd1)
       else $error("class free count out of step with its occupancy");
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !remove || occupancy[class_index] != 12'd0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !remove || occupancy[class_index] != 12'd0)
       else $error("credit returned for an empty class");
 
   end

@@ -26,6 +26,19 @@ module port_descriptor_push
   logic [CLASSES-1:0] waiting;
   logic [CLASSES-1:0] pick;
 
+  // CHECKS
+  // Assertions start once this module has seen its reset, so that a random
+  // start state in simulation is not judged before the reset has acted.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_class
     logic [11:0] written;
     logic        granted;
@@ -47,7 +60,7 @@ module port_descriptor_push
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) waiting[class_index] == (written != 12'd0))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) waiting[class_index] == (written != 12'd0))
       else $error("descriptor wait flag out of step with its count");
   end
 
@@ -123,13 +136,13 @@ module port_descriptor_push
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !spend || credit != '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !spend || credit != '0)
     else $error("descriptor pushed without a credit");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= CREDIT_BITS'(DESC_DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) credit <= CREDIT_BITS'(DESC_DEPTH))
     else $error("more credits than descriptor FIFO entries");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_ok == (credit != '0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) credit_ok == (credit != '0))
     else $error("credit flag out of step with its count");
 
 endmodule

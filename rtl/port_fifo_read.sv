@@ -220,12 +220,26 @@ module port_fifo_read (
     end
   end
 
+
+  // CHECKS
+  // Assertions start once this module has seen its reset, so that a random
+  // start state in simulation is not judged before the reset has acted.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
                    !$past(core_up) || $countones(read_gray ^ $past(read_gray)) <= 1)
     else $error("MAC FIFO read pointer stepped by more than one Gray bit");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fifo_read || write_bin - read_bin <= 6'd32)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !fifo_read || write_bin - read_bin <= 6'd32)
     else $error("MAC FIFO read past the write pointer");
 
 endmodule

@@ -230,8 +230,22 @@ module port_mac_rx (
     end
   end
 
+
+  // CHECKS
+  // Assertions start once this module has seen its reset, so that a random
+  // start state in simulation is not judged before the reset has acted.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge mac_clk) begin
+    if (mac_rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ASSERTIONS
-  assert property (@(posedge mac_clk) disable iff (mac_rst_n !== 1'b1)
+  assert property (@(posedge mac_clk) disable iff (mac_rst_n !== 1'b1 || !checks_on)
                    !$past(core_up_seen) || $countones(write_gray ^ $past(write_gray)) <= 1)
     else $error("MAC FIFO write pointer stepped by more than one Gray bit");
 

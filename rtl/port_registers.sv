@@ -201,8 +201,12 @@ module port_registers
         pcp_map <= access_data[23:0];
       end
 
-      if (access_dscp) begin
-        dscp_map[24*access_field +: 24] <= access_data[23:0];
+      // One constant slice per register keeps every reader of the RTL on the
+      // same decode; a part-select at a variable base was read wrongly.
+      for (int bank = 0; bank < 8; bank++) begin
+        if (access_dscp && access_field == 3'(bank)) begin
+          dscp_map[24*bank +: 24] <= access_data[23:0];
+        end
       end
     end
   end

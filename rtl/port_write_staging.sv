@@ -112,14 +112,28 @@ module port_write_staging (
     second_data <= push_data;
   end
 
+
+  // CHECKS
+  // Assertions start once this module has seen its reset, so that a random
+  // start state in simulation is not judged before the reset has acted.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wr_grant || wr_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !wr_grant || wr_valid)
     else $error("write grant while no staging entry is valid");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push_valid || room)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !push_valid || room)
     else $error("cell pushed into full write staging");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(wr_grant) || ~wr_grant)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !$past(wr_grant) || ~wr_grant)
     else $error("write grants in two cycles in a row");
 
 endmodule

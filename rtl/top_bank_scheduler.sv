@@ -101,18 +101,30 @@ module top_bank_scheduler
 
 `ifndef SYNTHESIS
   // CHECKS
+  // Assertions start once this module has seen its reset, so that a random
+  // start state in simulation is not judged before the reset has acted.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_check
-    grant_valid_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    grant_valid_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       wr_grant_q[p] |-> wr_valid[p])
       else $error("wr_grant to port %0d without an entry", p);
 
-    grant_gap_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    grant_gap_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       wr_grant_q[p] |=> !wr_grant_q[p])
       else $error("wr_grant to port %0d in two cycles in a row", p);
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_check
-    access_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    access_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       $onehot0(placed[g]) && !(read_groups[g] && |placed[g]))
       else $error("more than one access to group %0d", g);
   end

@@ -84,11 +84,23 @@ module top_desc_fifo
 
 `ifndef SYNTHESIS
   // CHECKS
-  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions start once this module has seen its reset, so that a random
+  // start state in simulation is not judged before the reset has acted.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(push && !pop && stored == COUNT_BITS'(DESC_DEPTH)))
     else $error("descriptor FIFO overflow");
 
-  empty_pop_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  empty_pop_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(pop && stored == '0))
     else $error("descriptor granted from an empty FIFO");
 `endif

@@ -135,20 +135,34 @@ module top_packet_buffer
     end
   end
 
-  write_before_read_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+
+  // CHECKS
+  // Assertions start once this module has seen its reset, so that a random
+  // start state in simulation is not judged before the reset has acted.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  write_before_read_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     read_valid |-> holds_data[read_addr])
     else $error("read of cell %0d before its write", read_addr);
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_check
-    read_before_reuse_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_before_reuse_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       lane_valid[g] |-> !holds_data[lane_addr[g]])
       else $error("cell %0d written again before its read", lane_addr[g]);
 
-    access_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    access_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !(lane_valid[g] && read_valid && read_group == 2'(g)))
       else $error("read and write in group %0d in one cycle", g);
 
-    read_group_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_group_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       read_valid |-> cell_group(read_addr) == read_group)
       else $error("read of a cell outside its group");
   end

@@ -166,11 +166,23 @@ module top_slot_arbiter
 
 `ifndef SYNTHESIS
   // CHECKS
-  grant_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions start once this module has seen its reset, so that a random
+  // start state in simulation is not judged before the reset has acted.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  grant_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $onehot0(grant) && (grant & ~eligible) == '0)
     else $error("grant to more than one port or to a port that is not eligible");
 
-  group_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  group_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $onehot0(read_groups) && (|grant == |read_groups))
     else $error("read without exactly one group");
 `endif

@@ -67,7 +67,21 @@ module top_write_lanes
     end
 
 `ifndef SYNTHESIS
-    lane_group_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+
+  // CHECKS
+  // Assertions start once this module has seen its reset, so that a random
+  // start state in simulation is not judged before the reset has acted.
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+    lane_group_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       lane_valid[g] |-> cell_group(lane_addr[g]) == 2'(g))
       else $error("write of another group's cell on lane %0d", g);
 `endif
