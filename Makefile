@@ -1,0 +1,40 @@
+# Build, check and sign off the ingress buffer.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD   ?= build
+THREADS ?= 4
+PYTHON  ?= python3
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include scripts/checks.mk
+
+.PHONY: help model-test bench bench-mutants lock ci signoff-early
+
+help:
+	@echo "make ci          what continuous integration runs"
+	@echo "make model-test  reference model tests"
+	@echo "make bench       lock, design and bench checks of the top"
+	@echo "make port-place  partition to detailed placement"
+	@echo "make top-place   top to detailed placement"
+
+# REFERENCE MODEL
+model-test:
+	$(PYTHON) -m pytest model/tests -q
+
+# FUNCTION
+bench:
+	signoff run signoff/ingress_buffer.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+bench-mutants:
+	signoff run signoff/ingress_buffer.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# CONTINUOUS INTEGRATION
+# The partition is the level that CI places; the top is held to its constraints
+# on its synthesized netlist.
+ci: model-test bench-mutants port-gpl port-check port-equiv port-early top-early \
+  floorplan-check-fails reset-xcheck checks-fail
