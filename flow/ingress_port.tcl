@@ -1,6 +1,7 @@
 # DESIGN
 set design ingress_port
 set func_sdc constraints/ingress_port.func.sdc
+set shift_sdc constraints/ingress_port.shift.sdc
 
 # FLOORPLAN
 # The die is as wide as the partition's slot in the top's row of eight (54 um),
@@ -27,11 +28,13 @@ set tap_distance 20
 
 # POWER GRID
 set strap_pitch 4.32
+set macro_strap_pitch 1.08
 
 # SCAN
 # Chain 0 holds the MAC side and chains 1 to 5 the core side.
 set scan_chains {mac_rx_clk {0} core_clk {1 2 3 4 5}}
 set scan_max_flops 1000
+set stitch_after_timing 0
 
 # PLACEMENT
 set place_density 0.64

@@ -67,6 +67,7 @@ source flow/ingress_port_grid.tcl
 # The M5 straps run to both pin edges, where their via stacks meet the rails.
 # Signal pins keep clear of them, so that the router can reach every pin.
 set strap_exclusions {}
+set die [$block getDieArea]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
@@ -75,7 +76,12 @@ foreach net {VDD VSS} {
       }
       set low [expr {double([$wire xMin]) / $dbu - $pin_strap_clearance}]
       set high [expr {double([$wire xMax]) / $dbu + $pin_strap_clearance}]
-      lappend strap_exclusions -exclude top:$low-$high -exclude bottom:$low-$high
+      if {[$wire yMax] >= [$die yMax]} {
+        lappend strap_exclusions -exclude top:$low-$high
+      }
+      if {[$wire yMin] <= [$die yMin]} {
+        lappend strap_exclusions -exclude bottom:$low-$high
+      }
     }
   }
 }

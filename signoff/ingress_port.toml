@@ -93,6 +93,9 @@ names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "re
 reason = "no partition register has a field above bit 23 (DSCP_MAP is the widest), and unlisted bits ignore writes (Interface, Registers)"
 
 # CROSSINGS
+# The FIFO words cross inside the register file macros, written on the MAC clock
+# and read on the core clock below the synchronized write pointer. The check sees
+# no crossing there, so they have no entry.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo_read.read_gray", "u_mac_rx.write_gray"]

@@ -1,0 +1,27 @@
+source flow/asap7.tcl
+source $::env(FLOW_SETTINGS)
+set build_dir $::env(FLOW_BUILD)
+set view $::env(VIEW)
+set views_dir $build_dir/views
+
+if {$view eq "abstract"} {
+  # ABSTRACT
+  # Every routed layer is blocked over the die, and the pins stay on the layers
+  # that they were placed on (signals on M5, supplies on M6).
+  read_db $build_dir/final.odb
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+} else {
+  # TIMING VIEW
+  # One corner a session, so that every view keeps its own clock-to-output.
+  set corner_tag [dict get {slow _SS_ typical _TT_ fast _FF_} $view]
+  foreach lib [concat [lmap lib $slow_libs {string map [list _SS_ $corner_tag] $lib}] $macro_libs] {
+    read_liberty $lib
+  }
+  read_db $build_dir/final.odb
+  set ::clock_tree_built 1
+  read_sdc constraints/$design.views.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/final.spef
+  report_checks -path_delay min_max -group_path_count 1 > $views_dir/${design}_$view.checks.rpt
+  write_timing_model -library_name ${design}_$view $views_dir/${design}_$view.lib
+}
