@@ -2,7 +2,7 @@
 package ingress_pkg;
 
   // SIZES
-  localparam int CLASSES      = 4;   // buffer classes per port, 4 to 8
+  localparam int CLASSES      = 5;   // buffer classes per port, 4 to 8
   localparam int PORTS        = 8;
   localparam int CELL_BITS    = 256;
   localparam int WORD_BITS    = 128;

@@ -1,0 +1,26 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5%
+derates and the setup uncertainty of each clock; until the clock tree is built it
+uses ideal clocks and placement parasitics. Areas are the router's design area,
+macros included. Records are in this folder under the run's number.
+
+==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================
+run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow DRC   area um2  decided
+==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================
+001  both           synthesis      4 to 8   n/a       n/a      n/a      n/a      n/a   n/a       cell counts, ``CLASSES`` = 5
+002  ingress_port   detailed place 8        +58       0        n/a      n/a      n/a   3,185     partition floorplan and budgets hold
+003  ingress_port   detailed place 7        +56       0        n/a      n/a      n/a   2,938     placed count at 7 classes
+004  ingress_port   detailed place 4        +45       0        n/a      n/a      n/a   2,270     placed count at 4 classes
+005  ingress_buffer detailed place 8        -42       -274     n/a      n/a      n/a   72,197    scheduling region, corridor
+006  ingress_buffer detailed place 4        -124      -422     n/a      n/a      n/a   57,915    register bus stage per partition
+007  ingress_buffer detailed place 4        +55       0        n/a      n/a      n/a   58,007    hold cells out of repair, stitch late
+008  ingress_buffer detailed place 6        +79       0        n/a      n/a      n/a   n/a       73,506 placed cells at 6 classes
+009  ingress_port   detailed route 8        n/a       n/a      n/a      0        28    n/a       grid before pins, pins off the straps
+010  ingress_port   sign-off       8        +47.1     0        +7.6     0        0     3,256     bench model, unread inputs, crossings
+011  ingress_port   sign-off       4        +47.8     0        +0.4     0        0     2,323     IR at the FIFO macros, hold in shift
+012  ingress_port   sign-off       4        +50.2     0        +5.5     0        0     2,339     layout clean; gatesim and mutants open
+013  ingress_buffer mutants        4        n/a       n/a      n/a      n/a      n/a   n/a       23 of 30 and 13 of 20 caught
+014  ingress_buffer detailed place 5        +58       0        n/a      n/a      n/a   n/a       74,328 placed cells: ``CLASSES`` = 5
+==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================
