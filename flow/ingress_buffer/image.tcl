@@ -25,6 +25,14 @@ set view {
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
-  save_image -width 1600 $build_dir/$design.png
+  set width 1600
+  if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+  }
+  set file $build_dir/$design.png
+  if {[info exists ::env(IMAGE_FILE)]} {
+    set file $::env(IMAGE_FILE)
+  }
+  save_image -width $width $file
 }
 gui::show $view false
