@@ -35,7 +35,8 @@ finding was fixed in the specification or the Interface note. The covering runs 
      - Admission once per packet against ``HEADROOM`` (default 48 cells, one maximum
        frame), regions larger than their headroom, and cuts only for frames longer than
        the headroom, counted in ``CUTS``.
-     - ``+test=carve`` (1,500-byte frames into oversubscribed regions, one jumbo frame)
+     - ``+test=errors`` (1,500-byte frames into oversubscribed regions, one jumbo frame
+       above the headroom), ``+test=carve`` (headroom edges)
    * - R3
      - A core reset alone clears the read pointer while the write pointer stays at 20, so
        20 stale words are read again. A MAC reset steps the Gray write pointer from 17 to
@@ -52,7 +53,7 @@ finding was fixed in the specification or the Interface note. The covering runs 
      - high
      - The clock-gate wrapper ORs the reset of its flops into the gate enable.
      - ``+test=defaults`` (register defaults after the core reset alone),
-       ``+test=reset_core``
+       ``+test=reset_core``, and the four-state reset check (``make reset-xcheck``)
    * - R5
      - Offsets of +150 ps on the SRAM clocks put them at 450 ps against the 350 ps top
        insertion limit. A 300 +/- 50 ps band spends the whole 100 ps skew limit, and every
@@ -61,7 +62,8 @@ finding was fixed in the specification or the Interface note. The covering runs 
      - Unscheduled core flops aimed at 280 +/- 35 ps. Offsets at the top early only,
        from -30 to -150 ps.
      - The project's clock scripts for insertion, skew and scheduled offsets, and its
-       hold-area script at FF (not yet written)
+       hold-area script at FF (``make clock-tree hold-area``); run on the partition
+       (run 012), not yet on the top
    * - R6
      - The descriptor credit loop takes five cycles, so with four FIFO entries a single
        backlogged port, the other seven idle, is read at 0.8 per cycle.
@@ -95,7 +97,7 @@ finding was fixed in the specification or the Interface note. The covering runs 
      - medium
      - Estimates restated, metadata clock-gated by row group, and ``CLASSES`` set within
        4 to 8 after the first count.
-     - First synthesis count (runs/)
+     - First synthesis count and placed counts (run 001)
    * - S1
      - With eight live classes and equal carves each region has 32 cells, fewer than the
        default headroom of 48 cells, so every packet of every class is a tail drop.
@@ -119,9 +121,9 @@ finding was fixed in the specification or the Interface note. The covering runs 
      - medium
      - A read of ``OCTETS_LO`` captures bits 47:32 of the same count into
        ``OCTETS_HI``.
-     - ``+test=workload`` (counter pairs against the scoreboard). The carry past 2^32
-       octets is covered by the reference model only, because a bench run cannot count
-       4 GiB.
+     - ``+test=pfc`` (read order and snapshot of the counter pairs). The carry past
+       2^32 octets is tested in the reference model only, because a bench run cannot
+       count 4 GiB.
    * - S4
      - Neither FIFO pointer has a reset. At power-up the write and read pointers hold
        any values, and the core side reads the words between them as data.
@@ -129,4 +131,5 @@ finding was fixed in the specification or the Interface note. The covering runs 
      - The MAC side clears its write pointer once it sees the core side down and reports
        parked. The core side loads its read pointer from the settled write pointer and
        then comes up.
-     - ``+test=reset_mac``, ``+test=reset_core``, and the power-up of every run
+     - ``+test=reset_mac``, ``+test=reset_core``, the power-up of every run, and the
+       four-state reset check (``make reset-xcheck``)

@@ -25,7 +25,7 @@ clocks, top               ``core_clk``, ``mac0_rx_clk`` to ``mac7_rx_clk``, ``ap
                           ``scan_clk``
 clocks, partition         ``core_clk``, ``mac_rx_clk``
 size parameter            ``CLASSES``, buffer classes per port, 8 planned, 4 to 8
-                          accepted, set in the package (never per instance)
+                          accepted, 5 set in the package (never per instance)
 ========================= ===============================================================
 
 Data flow
@@ -459,11 +459,16 @@ block                    191,000
 
 The top is above the 18,000 cells first asked for because of the metadata decode and read
 select, the write lanes, repeaters on the wide buses and the SRAM hold buffers (design
-review, R9). Each class costs about 300 flops, or about 1,500 cells, per port, so one
-class fewer in all eight ports saves about 12,000 cells. ``CLASSES`` is set within 4 to 8
-after the first synthesis count to come nearest 178,000. If the estimates hold that is 7.
-If the design is still off, the planned size in this specification is corrected. Nothing
-is padded or cut.
+review, R9). Each class costs about 300 flops, or about 1,600 cells, per port, so one
+class fewer in all eight ports saves about 13,000 cells.
+
+The first synthesis gave 18,338 cells per partition at 8 classes and 31,599 for the
+top's own logic. Placement then adds repeaters, few in the partition and 10,000 to
+32,000 at the top, where the spine's wide buses cross the die and the band between the
+partition row and the SRAM field narrows as the partitions grow taller. Placed, the
+block has 152,966 cells at 4 classes, 194,272 at 5 and 205,458 at 6, so ``CLASSES`` is
+5, which comes nearest 178,000 (run 001 of the run records). The planned size above is
+restated once the top is routed. Nothing is padded or cut.
 
 SRAM timing at SS, 0.63 V, 100 C (estimate, the macro model is typical only and gives the
 same 218 ps access, 50 ps setup and 50 ps hold at every corner):
