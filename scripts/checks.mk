@@ -12,6 +12,12 @@ PORT_HOLD_LIMIT_PCT := 8
 TOP_HOLD_LIMIT_PCT := 10
 PORT_CLOCK_LIMITS := core_clk {600 100} mac_rx_clk {600 80}
 TOP_CLOCK_LIMITS := core_clk {350 100} mac*_rx_clk {600 80}
+# Across the hierarchy: core clock insertion at top flops and macros, at
+# partition flops, and skew; MAC clock insertion and skew; scheduled offsets
+# (earliest, latest, realized within).
+FLAT_CORE_CLOCK_LIMITS := 350 600 100
+FLAT_MAC_CLOCK_LIMITS := 600 80
+SCHEDULE_LIMITS := -150 -30 15
 
 # LEVELS AND STAGES
 # Scan is checked on the placed netlist, the rest on the layout after the clock
@@ -30,10 +36,12 @@ level_lefs = $(shell echo 'source flow/asap7.tcl; source $(call level_settings,$
   | PORT_LEF=$(top_port_lef) tclsh)
 
 .PHONY: checks checks-fail reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-  slvt-share slvt-share-fails hold-area hold-area-fails clock-tree clock-tree-fails
+  slvt-share slvt-share-fails hold-area hold-area-fails clock-tree clock-tree-fails \
+  flat-timing flat-timing-fails clock-tree-flat clock-tree-flat-fails
 
-checks: reset-xcheck scan-shift slvt-share hold-area clock-tree
-checks-fail: reset-xcheck-fails scan-shift-fails slvt-share-fails hold-area-fails clock-tree-fails
+checks: reset-xcheck scan-shift slvt-share hold-area clock-tree flat-timing clock-tree-flat
+checks-fail: reset-xcheck-fails scan-shift-fails slvt-share-fails hold-area-fails clock-tree-fails \
+  flat-timing-fails clock-tree-flat-fails
 
 # Runs a check that writes its figure lines to a log, prints those lines, and
 # fails if the check failed or printed none.
@@ -150,3 +158,95 @@ clock-tree:
 clock-tree-fails:
 	$(call expect_failure,clock-tree CLOCK_DATABASE=tests/cases/clock_tree/ingress_port.def \
 	  CLOCK_SDC=tests/cases/clock_tree/ingress_port.sdc CLOCK_BUILD=$(CHECKS_BUILD)/clock_tree_bad,$(CHECKS_BUILD)/clock_tree_bad.log,skew 324 ps over 2 unscheduled flops)
+
+# FLAT LOAD OF BOTH LEVELS
+# The top's and the partition's routed netlists are linked flat, and the
+# partition's SPEF is read under each copy. Until the top is routed, its netlist
+# and a placement estimate of its wires are written from FLAT_TOP_STAGE, timing
+# then uses ideal clocks, and FLAT_SIGNOFF=1 fails both checks.
+FLAT_TOP_BUILD ?= $(TOP_BUILD)
+FLAT_TOP_STAGE ?= $(if $(wildcard $(FLAT_TOP_BUILD)/final.spef),,4_detail_place)
+FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_STAGE),,$(FLAT_TOP_BUILD)/final.v)
+FLAT_TOP_SPEF ?= $(if $(FLAT_TOP_STAGE),,$(FLAT_TOP_BUILD)/final.spef)
+FLAT_PORT_NETLIST ?= $(PORT_BUILD)/final.v
+FLAT_PORT_SPEF ?= $(PORT_BUILD)/final.spef
+FLAT_SIGNOFF ?= 0
+
+# Session settings. A check that estimates the top's wires writes the netlist
+# and the estimate into its own folder.
+# $(1) check folder
+flat_environment = FLOW_SETTINGS=$(TOP_SETTINGS) FLAT_PORT_MODULE=$(PORT_TOP) \
+  FLAT_TOP_NETLIST=$(or $(FLAT_TOP_NETLIST),$(1)/top.v) FLAT_TOP_SPEF=$(or $(FLAT_TOP_SPEF),$(1)/top.estimate.spef) \
+  FLAT_TOP_ESTIMATED=$(if $(FLAT_TOP_STAGE),1,0) FLAT_TOP_SOURCE=$(FLAT_TOP_BUILD)/$(FLAT_TOP_STAGE).odb \
+  FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) FLAT_SIGNOFF=$(FLAT_SIGNOFF)
+
+# Writes the top's netlist and wire estimate from FLAT_TOP_STAGE, if one is set.
+# $(1) check name, $(2) check folder
+flat_estimate = $(if $(FLAT_TOP_STAGE),( FLOW_SETTINGS=$(TOP_SETTINGS) FLAT_CHECK=$(1) \
+  FLAT_TOP_DATABASE=$(FLAT_TOP_BUILD)/$(FLAT_TOP_STAGE).odb FLAT_TOP_NETLIST=$(2)/top.v \
+  FLAT_TOP_SPEF=$(2)/top.estimate.spef \
+  $(call layout_check,scripts/flat_top_estimate.tcl,$(2)/logs/estimate.log) ) > /dev/null || status=1;)
+
+# FLAT TIMING
+# Setup at SS and hold at FF in each mode, one corner per session. Ideal clocks
+# stand in only while the top has no clock tree.
+FLAT_TIMING_BUILD ?= $(CHECKS_BUILD)/flat_timing
+FLAT_MODES ?= func shift
+FLAT_SDC_func ?= $(TOP_SDC) constraints/ingress_buffer.func.flat.sdc
+FLAT_SDC_shift ?= constraints/ingress_buffer.shift.sdc
+FLAT_CLOCKS ?= $(if $(filter 1_% 2_% 3_% 4_%,$(FLAT_TOP_STAGE)),ideal,propagated)
+
+# $(1) mode, $(2) corner
+flat_timing_session = [ $$status -ne 0 ] || ( $(call flat_environment,$(FLAT_TIMING_BUILD)) \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(FLAT_SDC_$(1))" FLAT_CLOCKS=$(FLAT_CLOCKS) \
+  FLAT_REPORTS=$(FLAT_TIMING_BUILD)/reports \
+  $(call layout_check,scripts/flat_timing.tcl,$(FLAT_TIMING_BUILD)/logs/$(1).$(2).log) ) > /dev/null || failed=1;
+
+flat_timing_sessions = $(foreach mode,$(FLAT_MODES),$(mode).slow $(mode).fast)
+flat_timing_command = status=0; failed=0; $(call flat_estimate,flat-timing,$(FLAT_TIMING_BUILD)) \
+  $(foreach mode,$(FLAT_MODES),$(call flat_timing_session,$(mode),slow) $(call flat_timing_session,$(mode),fast)) \
+  cd $(FLAT_TIMING_BUILD)/logs && cat $(if $(FLAT_TOP_STAGE),estimate.log) $(addsuffix .log,$(flat_timing_sessions)) \
+  2> /dev/null | awk '!seen[$$0]++' > ../check.log; \
+  passed=$$(grep -c ": PASS$$" ../check.log || true); \
+  echo "flat-timing: $$passed of $(words $(flat_timing_sessions)) mode and corner sessions pass" >> ../check.log; \
+  exit $$((status | failed))
+
+flat-timing:
+	@rm -rf $(FLAT_TIMING_BUILD) && mkdir -p $(FLAT_TIMING_BUILD)/logs
+	@$(call run_check,flat-timing,$(FLAT_TIMING_BUILD)/check.log,$(flat_timing_command))
+
+# The bad input is a small top whose launch flop drives both partition copies
+# through 10 kohm.
+flat-timing-fails:
+	$(call expect_failure,flat-timing FLAT_TOP_STAGE= FLAT_MODES=func FLAT_CLOCKS=propagated \
+	  FLAT_TOP_NETLIST=tests/cases/flat_timing/ingress_buffer.v FLAT_TOP_SPEF=tests/cases/flat_timing/ingress_buffer.spef \
+	  FLAT_PORT_NETLIST=tests/cases/flat_timing/ingress_port.v FLAT_PORT_SPEF=tests/cases/flat_timing/ingress_port.spef \
+	  FLAT_SDC_func=tests/cases/flat_timing/ingress_buffer.sdc FLAT_TIMING_BUILD=$(CHECKS_BUILD)/flat_timing_bad,$(CHECKS_BUILD)/flat_timing_bad.log,func setup SS: worst slack -1892.7 ps)
+
+# CLOCK INSERTION, SKEW AND OFFSETS ACROSS THE HIERARCHY
+# The same flat load with propagated clocks at the slow corner in the
+# functional mode. The schedule is the table that the top's flow writes.
+CLOCK_FLAT_BUILD ?= $(CHECKS_BUILD)/clock_tree_flat
+CLOCK_FLAT_SDC ?= $(TOP_SDC) constraints/ingress_buffer.func.flat.sdc
+CLOCK_SCHEDULE ?= $(firstword $(wildcard doc/clock_schedule.tsv flow/ingress_buffer/clock_schedule.tsv))
+
+clock_flat_command = status=0; $(call flat_estimate,clock-tree-flat,$(CLOCK_FLAT_BUILD)) \
+  [ $$status -ne 0 ] || ( $(call flat_environment,$(CLOCK_FLAT_BUILD)) \
+  FLAT_CORNER=slow FLAT_SDC="$(CLOCK_FLAT_SDC)" FLAT_CLOCKS=propagated FLAT_SCHEDULE=$(CLOCK_SCHEDULE) \
+  FLAT_CORE_LIMITS="$(FLAT_CORE_CLOCK_LIMITS)" FLAT_MAC_LIMITS="$(FLAT_MAC_CLOCK_LIMITS)" \
+  FLAT_SCHEDULE_LIMITS="$(SCHEDULE_LIMITS)" \
+  $(call layout_check,scripts/clock_tree_flat.tcl,$(CLOCK_FLAT_BUILD)/logs/clock.log) ) > /dev/null || status=1; \
+  cd $(CLOCK_FLAT_BUILD)/logs && cat $(if $(FLAT_TOP_STAGE),estimate.log) clock.log > ../check.log 2> /dev/null; \
+  exit $$status
+
+clock-tree-flat:
+	@rm -rf $(CLOCK_FLAT_BUILD) && mkdir -p $(CLOCK_FLAT_BUILD)/logs
+	@$(call run_check,clock-tree-flat,$(CLOCK_FLAT_BUILD)/check.log,$(clock_flat_command))
+
+# The bad input clocks one flop of each partition copy through twelve hold
+# buffers.
+clock-tree-flat-fails:
+	$(call expect_failure,clock-tree-flat FLAT_TOP_STAGE= CLOCK_SCHEDULE= \
+	  FLAT_TOP_NETLIST=tests/cases/flat_timing/ingress_buffer.v FLAT_TOP_SPEF=tests/cases/flat_timing/ingress_buffer.spef \
+	  FLAT_PORT_NETLIST=tests/cases/clock_tree_flat/ingress_port.v FLAT_PORT_SPEF=tests/cases/flat_timing/ingress_port.spef \
+	  CLOCK_FLAT_SDC=tests/cases/flat_timing/ingress_buffer.sdc CLOCK_FLAT_BUILD=$(CHECKS_BUILD)/clock_tree_flat_bad,$(CHECKS_BUILD)/clock_tree_flat_bad.log,core_clk skew: 312 ps over 4 unscheduled flops)
