@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN ingress_port ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 54000 60000 ) ;
+DIEAREA ( 0 0 ) ( 60000 60000 ) ;
 COMPONENTS 7 ;
     - u_fifo.u_macro_0 fakeregfile_32x46 + FIXED ( 0 30240 ) FN ;
     - u_fifo.u_macro_1 fakeregfile_32x46 + FIXED ( 23760 30240 ) W ;
