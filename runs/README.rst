@@ -23,4 +23,5 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 012  ingress_port   sign-off       4        +50.2     0        +5.5     0        0     2,339     layout clean; gatesim and mutants open
 013  ingress_buffer mutants        4        n/a       n/a      n/a      n/a      n/a   n/a       23 of 30 and 13 of 20 caught
 014  ingress_buffer detailed place 5        +58       0        n/a      n/a      n/a   n/a       74,328 placed cells: ``CLASSES`` = 5
+015  ingress_port   sign-off       5        +48.8     0        +8.7     0        0     2,264     layout clean at 5 classes; gatesim open
 ==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================

@@ -11,54 +11,58 @@ configured over APB.
 
 ![Placed top level: eight partitions along the north edge, sixteen SRAMs around the keep-out, the spine along the south](doc/ingress_buffer.png)
 
-The picture is the top after detailed placement (run 007), drawn by
-`make top-readme-image`.
+The picture is the top after detailed placement at four classes (run 007),
+drawn by `make top-readme-image`.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, on commit `af6145d` and the RTL of
-this commit. Timing at placement uses ideal clocks and placement parasitics; only
-the partition has been routed and signed off so far.
+Figures come from the runs named in `runs/` (the run table is
+`runs/README.rst`), on the RTL of commit `c843c9c`. The partition is routed
+and signed off at its level; the top is placed only, with ideal clocks and
+placement parasitics. Figures that involve the SRAM or FIFO macros rest on their
+typical-only views and are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | bench `+test=workload` |
-| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | bench `+test=workload` |
-| cells lost to bank conflicts or FIFO overflow | 0 | 0 | bench `+test=workload` |
-| calendar grant to cell at the south edge | at most 6 cycles | 6 | bench `+test=workload` |
-| core_clk setup, partition, SS, routed | met | +47 ps (sign-off, 8 classes) | partition run P2 |
-| core_clk setup, top, SS, placed | met | +55 ps at placement, not routed | 007 |
-| hold at FF, partition, both modes | met | +7.6 ps func, +8.6 ps shift | partition runs P2, P3 |
-| hold at FF, top | met | not run | open |
-| SLVT share of cells | at most 25% | 3.9% partition, 7.3% top (placed) | P2, 007 |
-| core-clock skew across the hierarchy | at most 100 ps | partition alone 21 ps; top not built | open |
-| core-clock insertion, partition / top | at most 600 / 350 ps | partition 151 ps (SS, from its pin); top not built | P2 |
-| MAC-clock insertion and skew | at most 600 ps, 80 ps | 124 ps, 9 ps (partition) | P2 |
-| scheduled clock offsets | within 150 ps, realized within 15 ps | none scheduled yet | open |
-| hold-buffer area, partition / top | under 8% / 10% | 1.68% / not built | P3 |
-| static IR drop, partition share / top share | 0.5% / 1.5% | 0.38% VDD, 0.42% VSS / not run | P3 |
-| placed cells in total | about 178,000 | 152,990 (8 x 13,215 + 47,270) at CLASSES = 4 | 001, 007 |
+| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | 015, bench `+test=workload` |
+| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | 015, bench `+test=workload` |
+| cells lost to bank conflicts or FIFO overflow | 0 | 0 | 015, bench `+test=workload` |
+| calendar grant to cell at the south edge | at most 6 cycles | 6 | 015, bench `+test=workload` |
+| setup, partition, SS, both modes | met | +48.8 ps func, +2,599 ps shift | 015 |
+| setup, top, SS | met | +58 ps at placement; not routed | 014 |
+| hold, partition, FF, both modes | met | +8.7 ps func and shift | 015 |
+| hold, top and flat | met | not run on a routed top | open |
+| SLVT share of cells | at most 25% | 4.8% partition, 7.3% top at placement | 015, 007 |
+| core-clock skew across the hierarchy | at most 100 ps | partition alone 20 ps; top has no tree | 015 |
+| core-clock insertion, partition flops / top | at most 600 / 350 ps | 168 ps mean from the partition pin; top has no tree | 015 |
+| MAC-clock insertion and skew | at most 600 ps, 80 ps | 114 ps, 6 ps in the partition | 015 |
+| scheduled clock offsets | within 150 ps, within 15 ps of schedule | none scheduled yet | open |
+| hold-buffer area, partition / top | under 8% / 10% | 1.28% / not built | 015 |
+| static IR drop, partition / top share | 0.5% / 1.5% | 0.45% / not run | 015 |
+| placed cells in total | about 178,000 | 194,272 (8 x 14,993 + 74,328) at `CLASSES` = 5 | 001, 014 |
 
 ## What is closed and what is open
 
 Closed for the trial netlist: the specification (`doc/specification.rst`), the
 interface note (`doc/interface.rst`), the review table (`doc/design_review.rst`),
 the reference model with its tests, the full RTL of both levels, the top-level
-bench (twelve runs, all passing), constraints for both modes, and the flow of both
-levels through detailed placement with the top's core clock met at placement.
-The partition has been taken through clock tree, routing, GDS and views, and
-passes most of the sign-off checks at its level.
+bench (twelve runs, all passing on the RTL), constraints for both modes, and the
+flow of both levels through detailed placement with the core clock met at
+placement at both levels. The partition has been taken through clock tree,
+routing, GDS and views: its sign-off passes every check of its layout, timing,
+power, decks, equivalence, coverage and mutants.
 
-Open, each listed in `signoff/pending` or in `runs/`:
+Open, listed in `signoff/pending` or in `runs/`:
 
-- mutants: the bench catches 23 of 30 and 13 of 20, against 26 and 14;
-- gatesim at the partition level failed on assertions in the top's RTL that fired
-  from a random start before reset; the assertions now wait for their reset;
-- the top has no clock tree, routing, GDS or sign-off run yet, so flat timing,
+- the top's mutant bars (23 of 30 and 13 of 20 caught, against 26 and 14, run
+  013), with better tests under way;
+- the partition's gate-level runs of `classify` and `errors` and its record row
+  (run 015);
+- the top's clock tree, routing, GDS and sign-off run, and with them flat timing,
   skew across the hierarchy, scheduled offsets, the top's hold-buffer area and its
-  IR drop are not measured;
-- the placed cell count is 153,000 at `CLASSES` = 4 against about 178,000; the
-  top's repeater count still moves with the flow (run 001).
+  IR drop; the flat checks exist (`make flat-timing clock-tree-flat`) and fail on
+  the placed top;
+- the placed cell count moves with the top's floorplan (run 001).
 
 The design is not signed off. The RTL is not frozen.
 
