@@ -166,6 +166,9 @@ module ingress_tb;
     return 0.173 + 0.311 * port;
   endfunction
 
+  // While held, the core clock stays low and keeps its edge grid
+  bit core_clock_held = 1'b0;
+
   initial begin
     real next_edge;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -173,7 +176,8 @@ module ingress_tb;
     next_edge = core_period_ns / 2.0;
     forever begin
       #((next_edge * 1ns) - $realtime);
-      core_clk = ~core_clk;
+      if (core_clk || !core_clock_held)
+        core_clk = ~core_clk;
       next_edge += core_period_ns / 2.0;
     end
   end

@@ -116,6 +116,7 @@ package ingress_tb_pkg;
     logic [7:0]  data[];
     int          kind;
     logic [7:0]  class_mask;
+    logic [7:0]  drop_mask;        // classes of the mask in which it is a tail drop, if known
     int          allow;
     int          min_cut;          // fewest cells of a cut packet
     int          exact_cut;        // cells of the predicted cut, or 0
@@ -151,6 +152,7 @@ package ingress_tb_pkg;
       trunc_max_words = 0;
       epoch = 0;
       class_mask = 8'd1;
+      drop_mask = 8'd0;
       t_sop = -1.0;
       t_first_cell = -1.0;
       t_eop = -1.0;
@@ -375,6 +377,7 @@ package ingress_tb_pkg;
     int      errors[PORTS];
     int      unmapped[PORTS];
     bit      drops_unsure[STREAMS];
+    bit      unmapped_unsure[PORTS];
 
     function new();
       classes = MAX_CLASSES;
@@ -398,6 +401,7 @@ package ingress_tb_pkg;
         runts[p] = 0;
         errors[p] = 0;
         unmapped[p] = 0;
+        unmapped_unsure[p] = 1'b0;
       end
     endfunction
 
@@ -413,13 +417,6 @@ package ingress_tb_pkg;
       epoch++;
       sent.delete();
       clear_counts();
-    endfunction
-
-    function bit mapped(packet p);
-      for (int c = 0; c < classes; c++)
-        if (p.class_mask[c])
-          return 1'b1;
-      return 1'b0;
     endfunction
 
     function int only_class(packet p);
@@ -564,19 +561,38 @@ package ingress_tb_pkg;
           runts[p.port]++;
           if (p.err)
             errors[p.port]++;
-        end else if (!mapped(p)) begin
-          unmapped[p.port]++;
-          if (p.err)
-            errors[p.port]++;
-        end else if ((p.allow & ALLOW_DROP) != 0) begin
-          if (c < 0)
-            bench_fail($sformatf("%s dropped, but its class is not known", p.name()));
-          drops[p.port * MAX_CLASSES + c]++;
-          if (p.err)
-            errors[p.port]++;
         end else begin
-          bench_fail($sformatf("%s never appeared (fates allowed %b, class mask %b)", p.name(),
-                               p.allow, p.class_mask));
+          // Not written: unmapped, or a tail drop in one of its classes. A packet that met
+          // a map edit may have more than one such outcome, which leaves those counts open.
+          logic [7:0] drop_classes;
+          bit         may_unmap;
+          int         outcomes;
+          may_unmap = (p.class_mask >> classes) != 0;
+          drop_classes = p.drop_mask;
+          if (drop_classes == 0 && (p.allow & ALLOW_DROP) != 0) begin
+            if (c < 0)
+              bench_fail($sformatf("%s dropped, but its class is not known", p.name()));
+            drop_classes = 8'(1 << c);
+          end
+          outcomes = int'(may_unmap) + $countones(drop_classes);
+          if (outcomes == 0)
+            bench_fail($sformatf("%s never appeared (fates allowed %b, class mask %b)", p.name(),
+                                 p.allow, p.class_mask));
+          if (may_unmap) begin
+            if (outcomes == 1)
+              unmapped[p.port]++;
+            else
+              unmapped_unsure[p.port] = 1'b1;
+          end
+          for (int d = 0; d < MAX_CLASSES; d++)
+            if (drop_classes[d]) begin
+              if (outcomes == 1)
+                drops[p.port * MAX_CLASSES + d]++;
+              else
+                drops_unsure[p.port * MAX_CLASSES + d] = 1'b1;
+            end
+          if (p.err)
+            errors[p.port]++;
         end
       end
     endfunction

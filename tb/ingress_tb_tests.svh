@@ -144,9 +144,11 @@
       set_calendar_slot(second, port);
     end
 
-    // One 256-cell region per port; frames of up to four cells stay below the headroom
+    // One 256-cell region per port in the reset block of port n ^ 6, so that across the
+    // runs every port writes both values of address bits 9 and 10; frames of up to four
+    // cells stay below the headroom
     for (int n = 0; n < PORTS; n++) begin
-      set_limit(n, 0, 256 * n + 255, 1'b1);
+      set_region(n, 0, 256 * (n ^ 6), 256 * (n ^ 6) + 255, 1'b1, (n ^ 6) > n);
       traffic_profile(n, 64, 128, 0);
       traffic_allow[n] = ALLOW_ACCEPT | ALLOW_DROP;
     end
@@ -193,9 +195,15 @@
     reg_check(REG_URGENT_LOSS, 32'd0, "URGENT_LOSS");
     wait_drained();
     sb.final_check();
-    for (int n = 0; n < PORTS; n++)
+    for (int n = 0; n < PORTS; n++) begin
+      reg_check(class_reg(n, 0, PKTS), 32'(sb.pkts[n * MAX_CLASSES]),
+                $sformatf("PKTS port %0d class 0", n));
       reg_check(class_reg(n, 0, DROPS), 32'(sb.drops[n * MAX_CLASSES]),
                 $sformatf("DROPS port %0d class 0", n));
+      reg_check(port_reg(n, ERRORS), 32'd0, $sformatf("ERRORS port %0d", n));
+    end
+    if (overflows != 0)
+      bench_fail($sformatf("%0d packets lost words at the MAC FIFOs at line rate", overflows));
     reg_check(REG_CELLS_OUT, 32'(sb.cells_seen), "CELLS_OUT");
 
     // Every packet that started before the window ended was written whole
@@ -419,6 +427,44 @@
       bench_fail($sformatf("port %0d MAC side not up after its reset", port));
   endtask
 
+  // A burst of MAC reset pulses on an idle port. Each holds the reset for 16 to 27 MAC
+  // cycles, about as long as the core side takes to come back up with the MAC side parked,
+  // then lets the MAC side up for one of its cycles. The release moves by one MAC cycle
+  // from pulse to pulse, so that it meets the core side at different points of its
+  // handshake. The port must come back and lose nothing afterwards.
+  task automatic mac_reset_pulses(int port, int pulses);
+    real         period;
+    real         edge_ns;
+    logic [31:0] value;
+
+    period = mac_period_ns(port);
+    traffic_on[port] = 1'b0;
+    while (!stream[port].idle())
+      core_cycles(4);
+    edge_ns = first_posedge_after(period, mac_phase_ns(port), now_ns() + 1.0);
+    for (int i = 0; i < pulses; i++) begin
+      wait_ns(edge_ns + 0.3 - now_ns());
+      mac_rst_n[port] = 1'b0;
+      edge_ns += period * (16 + i % 12);
+      wait_ns(edge_ns + 0.3 - now_ns());
+      mac_rst_n[port] = 1'b1;
+      edge_ns += period;
+    end
+    wait_ns(edge_ns + 0.3 - now_ns());
+    mac_rst_n[port] = 1'b0;
+    wait_ns(60.0);
+    mac_rst_n[port] = 1'b1;
+
+    // Nothing is lost once the port reports its MAC side up
+    wait_ns(100.0);
+    reg_read(port_reg(port, PORT_STATUS), value);
+    if (value[8] !== 1'b1)
+      bench_fail($sformatf("port %0d MAC side not up after %0d short reset pulses", port, pulses));
+    for (int i = 0; i < 6; i++)
+      send(quick_packet(port, 64 + 31 * i, 1));
+    traffic_on[port] = 1'b1;
+  endtask
+
   task automatic test_reset_mac();
     watchdog_ns = 10000.0;
     for (int n = 0; n < PORTS; n++)
@@ -427,6 +473,7 @@
     wait_ns(300.0);
     mac_reset_case(2, 40, 50);
     mac_reset_case(5, 6, 14);
+    mac_reset_pulses(4, 48);
     wait_ns(100.0);
     traffic_all(1'b0);
     wait_drained();
@@ -439,11 +486,10 @@
       $display("reset_mac: port %0d packet in the first MAC cycle after the reset %0s",
                first_after_reset[i].port,
                first_after_reset[i].seen == SEEN_ACCEPTED ? "was taken" : "was dropped");
-    for (int n = 2; n <= 5; n += 3) begin
+    for (int n = 2; n <= 5; n++) begin
       check_class_counters(n, 0);
       reg_check(port_reg(n, ERRORS), 32'(sb.errors[n]), $sformatf("ERRORS port %0d", n));
     end
-    check_class_counters(3, 0, 1'b0);
   endtask
 
   // APB RESET
@@ -645,9 +691,11 @@
   // Every register kind is read on port 0 and the top; other ports are sampled, unless
   // +all_registers asks for every register
   task automatic test_defaults();
-    bit all;
+    bit          all;
+    logic [31:0] thresholds [PORTS][MAX_CLASSES][3];
+    string       names [3];
     all = $test$plusargs("all_registers");
-    watchdog_ns = all ? 150000.0 : 10000.0;
+    watchdog_ns = all ? 200000.0 : 40000.0;
     core_cycles(4);
     for (int n = 0; n < PORTS; n++)
       if (pfc_xoff[n] !== 8'd0)
@@ -681,6 +729,20 @@
     // Unlisted addresses
     reg_expect_error(1'b0, 16'h000C, "an unlisted top address");
     reg_expect_error(1'b0, 16'h9000, "the block above port 7");
+
+    // Headroom, XOFF and XON of every class, all written before any is read back
+    names = '{"HEADROOM", "XOFF", "XON"};
+    for (int n = 0; n < PORTS; n++)
+      for (int c = 0; c < classes; c++)
+        for (int field = 0; field < 3; field++) begin
+          thresholds[n][c][field] = random.next() & 32'h7FF;
+          reg_write(class_reg(n, c, HEADROOM + 4 * field), thresholds[n][c][field]);
+        end
+    for (int n = 0; n < PORTS; n++)
+      for (int c = 0; c < classes; c++)
+        for (int field = 0; field < 3; field++)
+          reg_check(class_reg(n, c, HEADROOM + 4 * field), thresholds[n][c][field],
+                    $sformatf("%s port %0d class %0d, written", names[field], n, c));
   endtask
 
   // CLASSIFICATION
@@ -689,15 +751,31 @@
   // the packet's mask until the write is done, then narrowed by arrival time.
   logic [7:0] mask_before [longint];
 
+  // Fates of a packet that may take any class of the mask
+  function automatic void set_class_fates(packet p, logic [7:0] mask);
+    p.class_mask = mask;
+    p.allow = 0;
+    p.drop_mask = 8'd0;
+    for (int c = 0; c < classes; c++)
+      if (mask[c]) begin
+        if (region_enable[p.port][c] && !carve_pending[p.port][c]) begin
+          p.allow |= ALLOW_ACCEPT;
+        end else begin
+          p.allow |= ALLOW_DROP;
+          p.drop_mask[c] = 1'b1;
+        end
+      end
+  endfunction
+
   function automatic void edit_widen(int port);
     mask_before.delete();
     foreach (sb.sent[i]) begin
       packet p;
       p = sb.sent[i];
-      if (p.port != port || p.seen != SEEN_NONE || p.allow == 0)
+      if (p.port != port || p.seen != SEEN_NONE || p.length < MIN_FRAME)
         continue;
       mask_before[p.seq] = p.class_mask;
-      p.class_mask |= 8'(1 << classify(port, p));
+      set_class_fates(p, p.class_mask | 8'(1 << classify(port, p)));
     end
   endfunction
 
@@ -705,49 +783,107 @@
     foreach (sb.sent[i]) begin
       packet p;
       p = sb.sent[i];
-      if (p.port != port || p.seen != SEEN_NONE || p.allow == 0)
+      if (p.port != port || p.seen != SEEN_NONE || p.length < MIN_FRAME)
         continue;
       if (!p.sent || p.t_first_cell > end_ns)
-        p.class_mask = 8'(1 << classify(port, p));
+        set_class_fates(p, 8'(1 << classify(port, p)));
       else if (p.t_first_cell < start_ns - 60.0 && mask_before.exists(p.seq))
-        p.class_mask = mask_before[p.seq];
+        set_class_fates(p, mask_before[p.seq]);
     end
   endfunction
 
+  // Class for a map entry, unmapped and disabled classes included. Port 7 leaves out
+  // classes 2 and 3, whose space the extra classes of port 0 borrow.
+  function automatic int map_class(int port);
+    int value;
+    do
+      value = random.range(0, MAX_CLASSES - 1);
+    while (port == 7 && (value == 2 || value == 3));
+    return value;
+  endfunction
+
+  task automatic send_classified(int port, int kind, int pcp, int dscp, int length);
+    packet p;
+    p = make_packet(port, length, kind, pcp, dscp, 1'b0);
+    p.gap = 4;
+    send(p);
+  endtask
+
+  // Class counters of every class and the port counters of every port
+  task automatic check_all_counters();
+    for (int n = 0; n < PORTS; n++) begin
+      for (int c = 0; c < classes; c++) begin
+        int    s;
+        string where;
+        s = n * MAX_CLASSES + c;
+        where = $sformatf("port %0d class %0d", n, c);
+        reg_check(class_reg(n, c, PKTS), 32'(sb.pkts[s]), {"PKTS ", where});
+        reg_check(class_reg(n, c, OCTETS_LO), 32'(sb.octets[s]), {"OCTETS_LO ", where});
+        if (!sb.drops_unsure[s])
+          reg_check(class_reg(n, c, DROPS), 32'(sb.drops[s]), {"DROPS ", where});
+        reg_check(class_reg(n, c, CUTS), 32'(sb.cuts[s]), {"CUTS ", where});
+      end
+      reg_check(port_reg(n, RUNTS), 32'(sb.runts[n]), $sformatf("RUNTS port %0d", n));
+      if (!sb.unmapped_unsure[n])
+        reg_check(port_reg(n, UNMAPPED), 32'(sb.unmapped[n]), $sformatf("UNMAPPED port %0d", n));
+      reg_check(port_reg(n, ERRORS), 32'(sb.errors[n]), $sformatf("ERRORS port %0d", n));
+    end
+  endtask
+
   task automatic test_classify();
     int  map [8];
+    int  ip_kinds [4];
     real start_ns;
 
-    watchdog_ns = 10000.0;
+    watchdog_ns = 40000.0;
+    ip_kinds = '{KIND_IPV4, KIND_VLAN_IPV4, KIND_IPV6, KIND_VLAN_IPV6};
 
-    // Port 0 takes every class; classes 4 and up borrow port 7's space, which stays idle
-    for (int c = 4; c < classes; c++)
-      set_region(0, c, 1792 + 64 * (c - 4), 1792 + 64 * (c - 4) + 63, 1'b1);
-    for (int p = 0; p < 8; p++)
-      map[p] = random.range(0, MAX_CLASSES - 1);
-    set_pcp_map(0, map);
-    set_port_ctrl(0, 1'b1, random.range(0, MAX_CLASSES - 1));
+    // Port 0 takes every class; classes 4 and up borrow the space of port 7's classes 2
+    // and 3
+    for (int c = 4; c < classes; c++) begin
+      set_region(0, c, 1920 + 32 * (c - 4), 1951 + 32 * (c - 4), 1'b1);
+      set_headroom(0, c, 16);
+    end
 
-    // DSCP 0 to 15 map on every bit; traffic favours them
-    for (int n = 0; n < 4; n += 3)
-      for (int k = 0; k < 2; k++) begin
+    // Random maps on every port; DSCP on every port but port 1
+    for (int n = 0; n < PORTS; n++) begin
+      for (int p = 0; p < 8; p++)
+        map[p] = map_class(n);
+      set_pcp_map(n, map);
+      for (int k = 0; k < 8; k++) begin
         for (int j = 0; j < 8; j++)
-          map[j] = (k == 0) ? j % classes : (7 - j + n) % classes;
+          map[j] = map_class(n);
         set_dscp_map(n, k, map);
       end
+      set_port_ctrl(n, n != 1, map_class(n));
+    end
 
-    // Port 1 without DSCP; ports 2 to 6 keep the reset maps with DSCP on some
-    map = '{3, 2, 1, 0, 3, 2, 1, 0};
-    set_pcp_map(1, map);
-    set_port_ctrl(1, 1'b0, 2);
-    set_port_ctrl(3, 1'b1, 1);
+    // Every DSCP in the four IP header kinds, every PCP on a tag without IP, the default
+    // class, and runts, one of them of an unmapped class where the map has one
+    for (int n = 0; n < PORTS; n++) begin
+      for (int d = 0; d < 64; d++)
+        send_classified(n, ip_kinds[d % 4], random.range(0, 7), d, random.range(64, 100));
+      for (int p = 0; p < 8; p++)
+        send_classified(n, KIND_VLAN, p, random.range(0, 63), random.range(64, 100));
+      send_classified(n, KIND_PLAIN, 0, 0, 80);
+      send_classified(n, KIND_STAG, random.range(0, 7), 0, 70);
+      send_classified(n, KIND_DOUBLE_TAG, random.range(0, 7), random.range(0, 7), 90);
+      for (int p = 0; p < 8; p++)
+        if (pcp_map[n][p] >= classes) begin
+          send_classified(n, KIND_VLAN, p, 0, 40 + p);
+          break;
+        end
+      send_classified(n, KIND_IPV4, 0, random.range(0, 63), 63);
+      send_classified(n, KIND_PLAIN, 0, 0, 17);
+    end
+    while (!streams_idle())
+      core_cycles(16);
 
-    for (int n = 0; n < 7; n++) begin
+    for (int n = 0; n < PORTS; n++) begin
       traffic_profile(n, 64, 160, 150);
       traffic_kinds[n] = 8'hFF;
     end
     traffic_all(1'b1);
-    traffic_on[7] = 1'b0;
     wait_ns(500.0);
 
     // Map edits under traffic
@@ -767,24 +903,20 @@
           default_class[1] = 0;
         end
       endcase
+      traffic_on[port] = 1'b0;
       edit_widen(port);
       if (edit == 0)
         reg_write(port_reg(0, PCP_MAP), pcp_map_bits(0));
       else
         reg_write(port_reg(port, PORT_CTRL), port_ctrl_bits(port));
       edit_narrow(port, start_ns, now_ns());
+      traffic_on[port] = 1'b1;
       wait_ns(200.0);
     end
     traffic_all(1'b0);
     wait_drained();
     sb.final_check();
-    for (int c = 0; c < classes; c++)
-      reg_check(class_reg(0, c, PKTS), 32'(sb.pkts[c]), $sformatf("PKTS port 0 class %0d", c));
-    reg_check(class_reg(0, 0, OCTETS_LO), 32'(sb.octets[0]), "OCTETS_LO port 0 class 0");
-    reg_check(port_reg(0, UNMAPPED), 32'(sb.unmapped[0]), "UNMAPPED port 0");
-    for (int c = 0; c < 4; c++)
-      reg_check(class_reg(1, c, PKTS), 32'(sb.pkts[MAX_CLASSES + c]),
-                $sformatf("PKTS port 1 class %0d", c));
+    check_all_counters();
   endtask
 
   // CARVE
@@ -907,6 +1039,9 @@
   endtask
 
   // CALENDAR
+  // Last port that took another port's slot; the search starts at port 0 after reset
+  int reassigned_last = PORTS - 1;
+
   // Replays the arbiter's rules over the recorded output
   task automatic check_arbitration(int backlog [PORTS], logic [7:0] paused, string what);
     int     by_cycle [longint];
@@ -927,7 +1062,7 @@
     remaining = backlog;
     for (int n = 0; n < PORTS; n++)
       weights[n] = int'(weight_bits[4 * n +: 4]);
-    round_robin = -1;
+    round_robin = reassigned_last;
     checked = 0;
     idle_slots = 0;
     for (longint cycle = first; cycle <= last + 8; cycle++) begin
@@ -951,22 +1086,15 @@
           if (remaining[n] > 0 && !paused[n] && weights[n] > best_weight)
             best_weight = weights[n];
         if (best_weight > 0) begin
-          if (round_robin < 0) begin
-            if (by_cycle.exists(cycle) && remaining[by_cycle[cycle]] > 0 &&
-                !paused[by_cycle[cycle]] && weights[by_cycle[cycle]] == best_weight)
-              expected = by_cycle[cycle];
-          end else begin
-            for (int step = 1; step <= PORTS; step++) begin
-              int n;
-              n = (round_robin + step) % PORTS;
-              if (remaining[n] > 0 && !paused[n] && weights[n] == best_weight) begin
-                expected = n;
-                break;
-              end
+          for (int step = 1; step <= PORTS; step++) begin
+            int n;
+            n = (round_robin + step) % PORTS;
+            if (remaining[n] > 0 && !paused[n] && weights[n] == best_weight) begin
+              expected = n;
+              break;
             end
           end
-          if (expected >= 0)
-            round_robin = expected;
+          round_robin = expected;
         end
       end
       if (expected < 0 && by_cycle.exists(cycle))
@@ -988,6 +1116,7 @@
     if (checked != record_cycle.size())
       bench_fail($sformatf("%s: %0d cells left, the rules account for %0d", what,
                            record_cycle.size(), checked));
+    reassigned_last = round_robin;
     $display("calendar: %s: %0d reads and %0d empty slots as the rules predict", what, checked,
              idle_slots);
   endtask
@@ -1016,13 +1145,15 @@
         for (int c = 0; c < MAX_CLASSES; c++)
           occupancy[n][c] = 0;
 
-    // The paused port alone then takes every slot
+    // The paused ports alone then take every slot
     if (paused != 0) begin
-      int left;
-      left = 0;
-      for (int n = 0; n < PORTS; n++)
-        if (paused[n])
-          left += backlog[n];
+      int left [PORTS];
+      int total;
+      total = 0;
+      for (int n = 0; n < PORTS; n++) begin
+        left[n] = paused[n] ? backlog[n] : 0;
+        total += left[n];
+      end
       record_cycle.delete();
       record_port.delete();
       record_on = 1'b1;
@@ -1030,9 +1161,9 @@
       while (total_edges - last_cell_edge < 40 || record_cycle.size() == 0)
         core_cycles(10);
       record_on = 1'b0;
-      if (record_cycle.size() != left ||
-          record_cycle[record_cycle.size() - 1] - record_cycle[0] != left - 1)
-        bench_fail($sformatf("%s: %0d paused cells left over %0d cycles", what, record_cycle.size(),
+      check_arbitration(left, 8'h00, {what, ", then the paused ports alone"});
+      if (record_cycle[record_cycle.size() - 1] - record_cycle[0] != total - 1)
+        bench_fail($sformatf("%s: %0d paused cells left over %0d cycles", what, total,
                              record_cycle[record_cycle.size() - 1] - record_cycle[0] + 1));
       for (int n = 0; n < PORTS; n++)
         for (int c = 0; c < MAX_CLASSES; c++)
@@ -1058,6 +1189,17 @@
                    "weights 3 5 5 0 1 5 2 0, ports 0 4 7 idle, port 6 paused");
     calendar_phase('{2, 2, 2, 2, 2, 2, 2, 2}, 8'b1011_0101, 8'b0000_0000, 24,
                    "equal weights, ports 1 3 6 idle");
+
+    // Round robin among equal weights. Port 0 and ports i to 7 are backlogged, so that
+    // port i takes the slot after port 0 while every higher port waits.
+    calendar_phase('{1, 1, 1, 1, 1, 1, 1, 1}, 8'b0111_1111, 8'b0000_0000, 16,
+                   "equal weights, port 7 idle");
+    for (int i = 2; i < PORTS; i++)
+      calendar_phase('{1, 1, 1, 1, 1, 1, 1, 1}, 8'hFF << i | 8'h01, 8'b0000_0000, 16,
+                     (i == 2) ? "equal weights, port 1 idle" :
+                     $sformatf("equal weights, ports 1 to %0d idle", i - 1));
+    calendar_phase('{1, 1, 1, 1, 1, 1, 1, 1}, 8'b1000_0011, 8'b0000_0000, 16,
+                   "equal weights, ports 2 to 6 idle");
     sb.final_check();
     reg_check(REG_CELLS_OUT, 32'(sb.cells_seen), "CELLS_OUT");
   endtask
@@ -1154,6 +1296,64 @@
     check_class_counters(6, 0, 1'b0);
   endtask
 
+  // MAC FIFO OVERFLOW
+  // The core clock is held low while every port sends at line rate. At the stated clocks
+  // the core side reads faster than a MAC writes, so this is the only way to fill a MAC
+  // FIFO from the ports. Each port then counts two overflows: its long packet, which lost
+  // words, and the packet behind it, which was lost whole.
+  task automatic overflow_phase();
+    packet long_packets [PORTS];
+    bit    ready;
+
+    for (int n = 0; n < PORTS; n++) begin
+      packet p;
+      stream[n].hold = 1'b1;
+      long_packets[n] = quick_packet(n, 1024);
+      long_packets[n].allow = ALLOW_TRUNC;
+      long_packets[n].trunc_min_words = 20;
+      long_packets[n].trunc_max_words = 63;
+      send(long_packets[n]);
+      p = quick_packet(n, 64, 2);
+      p.allow = ALLOW_LOST;
+      send(p);
+    end
+    for (int n = 0; n < PORTS; n++)
+      stream[n].hold = 1'b0;
+
+    // Hold the clock once every port is eight words into its long packet, and release it
+    // after the packet behind it has been lost whole
+    do begin
+      wait_ns(1.0);
+      ready = 1'b1;
+      for (int n = 0; n < PORTS; n++)
+        if (stream[n].current != long_packets[n] || stream[n].word_index < 8)
+          ready = 1'b0;
+    end while (!ready);
+    core_clock_held = 1'b1;
+    while (!streams_idle())
+      wait_ns(5.0);
+    wait_ns(10.0);
+    core_clock_held = 1'b0;
+
+    // The next packet counts the lost one in OVERFLOWS and ERRORS; then an errored frame,
+    // a runt and an errored runt on every port
+    core_cycles(100);
+    for (int n = 0; n < PORTS; n++) begin
+      packet p;
+      send(quick_packet(n, 128));
+      sb.errors[n]++;
+      p = make_packet(n, 96 + n, KIND_PLAIN, 0, 0, 1'b1);
+      send(p);
+      send(quick_packet(n, 40, 1));
+      p = make_packet(n, 50 + n, KIND_PLAIN, 0, 0, 1'b1);
+      send(p);
+    end
+    wait_drained();
+    for (int n = 0; n < PORTS; n++)
+      for (int c = 0; c < MAX_CLASSES; c++)
+        occupancy[n][c] = 0;
+  endtask
+
   // ERRORS
   task automatic test_errors();
     int    runt_lengths [$];
@@ -1163,7 +1363,8 @@
     int          whole;
     logic [31:0] value;
 
-    watchdog_ns = 10000.0;
+    watchdog_ns = 15000.0;
+    overflow_phase();
 
     // Port 0: runts among good frames
     runt_lengths = '{1, 15, 16, 17, 31, 32, 33, 48, 63};
@@ -1212,12 +1413,13 @@
     check_class_status(3, 0, 64, 1'b0, 1'b0, "port 3 after a cut frame");
     unpause_and_drain(3);
     sb.final_check();
-    reg_check(port_reg(0, RUNTS), 32'(sb.runts[0]), "RUNTS port 0");
-    reg_check(port_reg(1, ERRORS), 32'(sb.errors[1]), "ERRORS port 1");
+    for (int n = 0; n < PORTS; n++) begin
+      reg_check(port_reg(n, RUNTS), 32'(sb.runts[n]), $sformatf("RUNTS port %0d", n));
+      reg_check(port_reg(n, ERRORS), 32'(sb.errors[n]), $sformatf("ERRORS port %0d", n));
+      reg_check(port_reg(n, OVERFLOWS), 32'd2, $sformatf("OVERFLOWS port %0d", n));
+    end
     reg_check(class_reg(1, 0, PKTS), 32'(sb.pkts[MAX_CLASSES]), "PKTS port 1 class 0");
     reg_check(class_reg(1, 0, OCTETS_LO), 32'(sb.octets[MAX_CLASSES]), "OCTETS_LO port 1 class 0");
-    reg_check(port_reg(2, RUNTS), 32'(sb.runts[2]), "RUNTS port 2");
-    reg_check(port_reg(2, ERRORS), 32'(sb.errors[2]), "ERRORS port 2");
     reg_check(class_reg(3, 0, CUTS), 32'(sb.cuts[3 * MAX_CLASSES]), "CUTS port 3 class 0");
     reg_check(class_reg(3, 0, DROPS), 32'(sb.drops[3 * MAX_CLASSES]), "DROPS port 3 class 0");
 
@@ -1251,6 +1453,10 @@
       reg_check(class_reg(n, 0, DROPS), 32'(sb.drops[n * MAX_CLASSES]),
                 $sformatf("DROPS port %0d class 0", n));
     end
+    foreach (sb.sent[i])
+      if (sb.sent[i].seen == SEEN_TRUNC)
+        $display("errors: port %0d packet closed after %0d words at the full MAC FIFO",
+                 sb.sent[i].port, sb.sent[i].seen_length / 16);
     $display("errors: 1500-byte frames at line rate on ports 4 to 7: %0d whole, %0d cut, %0d dropped",
              whole, cut, sb.drops[32] + sb.drops[40] + sb.drops[48] + sb.drops[56]);
     if (sb.drops[32] + sb.drops[40] + sb.drops[48] + sb.drops[56] == 0)
