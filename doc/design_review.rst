@@ -131,5 +131,6 @@ finding was fixed in the specification or the Interface note. The covering runs 
      - The MAC side clears its write pointer once it sees the core side down and reports
        parked. The core side loads its read pointer from the settled write pointer and
        then comes up.
-     - ``+test=reset_mac``, ``+test=reset_core``, the power-up of every run, and the
-       four-state reset check (``make reset-xcheck``)
+     - ``+test=reset_mac`` (with a burst of short MAC reset pulses at shifting phases),
+       ``+test=reset_core``, the power-up of every run, and the four-state reset check
+       (``make reset-xcheck``)

@@ -201,7 +201,8 @@ framing (a ``sop`` inside a packet closes the open packet), that was open when i
 side went down, or that loses words at a full MAC FIFO is written and counted as usual,
 ends with an error flag on its last cell, and is also counted in the port's ``ERRORS``;
 one that lost words is counted in ``OVERFLOWS`` as well. ``ERRORS`` counts every packet
-that ends in error, whatever its outcome, a runt included. At overflow, the last word that
+that ends in error, whatever its outcome, a runt included. ``OCTETS`` counts the bytes
+written, so a packet that lost words counts only those that reached the buffer. At overflow, the last word that
 still finds an entry is written as the errored end. Packets that find no entry at all are
 lost whole; one or more such packets in a row count once in ``OVERFLOWS`` and ``ERRORS``,
 when the next packet's first word is written. Words outside a packet (``valid`` without a preceding ``sop``)
