@@ -20,8 +20,12 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # CELL LAYOUTS
+# A file only fills cells that are still empty. A partition's GDS brings the
+# kit cells again, which would otherwise be drawn twice.
+cell_options = db.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in cell_gds_files.split():
-    layout.read(path)
+    layout.read(path, cell_options)
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)

@@ -4,13 +4,15 @@ set build_dir $::env(FLOW_BUILD)
 
 # CORNERS
 # From the clock tree on, setup is judged at the slow corner and hold at both.
-# The FIFO macro has one view, which serves every corner under its own derate.
+# Memory macros have one view, which serves every corner under its own derate.
+# A hardened partition has a view per corner, named after it.
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+set fast_macro_libs [lmap lib $macro_libs {string map {_slow.lib _fast.lib} $lib}]
 define_corners slow fast
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty -corner slow $lib
 }
-foreach lib [concat $fast_libs $macro_libs] {
+foreach lib [concat $fast_libs $fast_macro_libs] {
   read_liberty -corner fast $lib
 }
 
@@ -35,7 +37,7 @@ proc read_modes {} {
 set_mode func
 set_mode shift
 define_scene shift_slow -mode shift -liberty [concat $slow_libs $macro_libs]
-define_scene shift_fast -mode shift -liberty [concat $fast_libs $macro_libs]
+define_scene shift_fast -mode shift -liberty [concat $fast_libs $fast_macro_libs]
 read_modes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
