@@ -166,14 +166,17 @@ module top_slot_arbiter
 
 `ifndef SYNTHESIS
   // CHECKS
-  // Assertions start once this module has seen its reset, so that a random
-  // start state in simulation is not judged before the reset has acted.
+  // Assertions start once this module's reset has been seen low at two edges in
+  // a row, so that a random start state in simulation is never judged.
+  bit reset_low;
   bit checks_on;
 
+  initial reset_low = 1'b0;
   initial checks_on = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    reset_low <= rst_n === 1'b0;
+    if (reset_low && rst_n === 1'b0) begin
       checks_on <= 1'b1;
     end
   end
