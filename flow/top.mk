@@ -49,7 +49,8 @@ else \
 fi
 endef
 
-.PHONY: top-synth top-port-view top-floorplan top-gpl top-repair top-place top-early top-image top-check
+.PHONY: top-synth top-port-view top-floorplan top-gpl top-repair top-place top-cts top-route top-gds \
+  top-bumps top-signoff top-early top-image top-check
 
 # SYNTHESIS
 top_synth_inputs = $(TOP_RTL) $(TOP_SDC) $(TOP_KIT) tools/synth.tcl tools/top_synth.tcl
@@ -91,6 +92,52 @@ top-repair: top-gpl
 top_place_inputs = $(TOP_BUILD)/3_repair.odb $(TOP_STAGE_COMMON) $(top_port_lib) flow/detail_place.tcl
 top-place: top-repair
 	$(call top_keyed_stage,4_detail_place,$(top_place_inputs),$(call layout_stage,flow/detail_place.tcl,$(TOP_BUILD)/4_detail_place.log))
+
+# CLOCK TREE, TIMING REPAIR AND HOLD
+# The stages from the clock tree on add their own settings and time both modes
+# at both corners, with the partition's view of each corner.
+TOP_ROUTE_SETTINGS := flow/ingress_buffer/route_settings.tcl
+TOP_ROUTED_COMMON = $(TOP_KIT) $(TOP_ROUTE_SETTINGS) $(TOP_SDC) constraints/ingress_buffer.shift.sdc \
+  flow/open_corners.tcl flow/ingress_buffer/clock_report.tcl $(top_port_lib) $(top_port_lib:_slow.lib=_fast.lib)
+top-cts top-route: private export FLOW_SETTINGS := $(TOP_ROUTE_SETTINGS)
+
+top_cts_inputs = $(TOP_BUILD)/4_detail_place.odb $(TOP_ROUTED_COMMON) flow/ingress_buffer/clock_tree.tcl
+top-cts: top-place
+	$(call top_keyed_stage,5_cts,$(top_cts_inputs),$(call layout_stage,flow/ingress_buffer/clock_tree.tcl,$(TOP_BUILD)/5_cts.log))
+
+# ROUTING AND FILL
+# The IR estimate at the end feeds the grid at the bumps, at the SS supply.
+top_route_inputs = $(TOP_BUILD)/5_cts.odb $(TOP_ROUTED_COMMON) flow/ingress_buffer/route.tcl scripts/bump_sources.py
+top_route_command = mkdir -p $(TOP_BUILD)/bumps \
+  && $(PYTHON) scripts/bump_sources.py $(TOP_BUILD)/1_floorplan.def --vsrc-dir $(TOP_BUILD)/bumps --supply 0.63 > /dev/null \
+  && $(call layout_stage,flow/ingress_buffer/route.tcl,$(TOP_BUILD)/6_route.log)
+top-route: top-cts
+	$(call top_keyed_stage,6_route,$(top_route_inputs),$(top_route_command))
+
+# GDS
+# The routed DEF is merged with the kit's cell layouts and the partition's GDS.
+# The memory macros have no layout in the kit and stay empty cells.
+PORT_GDS ?= $(PORT_BUILD)/final.gds
+top_lefs = $(shell echo 'source $(TOP_SETTINGS); puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | PORT_LEF=$(top_port_lef) tclsh)
+top_gds_inputs = $(TOP_BUILD)/final.def $(PORT_GDS) $(top_port_lef) $(TOP_KIT) flow/merge_gds.py
+top_gds_command = $(KLAYOUT) -zz -rd def_file=$(TOP_BUILD)/final.def -rd gds_file=$(TOP_BUILD)/final.gds \
+  -rd technology_file=$(kit_dir)/KLayout/asap7.lyt -rd lef_files="$(top_lefs)" -rd cell_gds_files="$(kit_gds) $(PORT_GDS)" \
+  -rd empty_cells='fake.*' -r flow/merge_gds.py > $(TOP_BUILD)/7_gds.log 2>&1 \
+  || { tail -n 30 $(TOP_BUILD)/7_gds.log; exit 1; }
+top-gds: top-route
+	$(call top_keyed_stage,7_gds,$(top_gds_inputs),$(top_gds_command))
+
+# SUPPLY FEED POINTS
+# The sign-off's supply sources are the bumps over the top's M9 straps. The
+# file is generated and committed, and made again when the grid changes.
+top-bumps: top-floorplan
+	$(PYTHON) scripts/bump_sources.py $(TOP_BUILD)/1_floorplan.def > signoff/ingress_buffer.bumps.toml
+
+# SIGN-OFF
+# The configuration names its build files under the variable build, so that a
+# build folder other than build/ serves too.
+top-signoff: top-gds
+	signoff run signoff/ingress_buffer.toml -D build=$(BUILD) -j 6 --out $(BUILD)/signoff/ingress_buffer
 
 # PICTURE
 top-image: top-place

@@ -15,14 +15,19 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 12.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # Cut pitches keep the stacked V6 cuts and the M8 to M9 cuts apart by the
-# deck's spacing, which the generator's default arrays break.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+# deck's spacing, which the generator's default arrays break. Four rows of
+# cuts at most keep the M6 and M7 landings of a stack under the deck's
+# largest width (0.64 um), which a stack as tall as an M8 strap breaks.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # Their supply pins are M6 straps, reached from the M9 straps by via stacks.
+# The wide power vias of V6 stand 34 nm apart, under the deck's 45, so only
+# square cuts are used, and no more columns than keep M7 under 0.64 um.
 define_pdn_grid -name partition -macro -cells ingress_port -voltage_domains CORE
-add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4 \
+  -dont_use_vias {.*widePWR.*}
 
 # PACKET BUFFER MACROS
 # M5 straps over each macro cross its M4 supply pins and the M8 mesh.
@@ -30,6 +35,6 @@ define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \
   -halo {1.08 0 1.08 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 
 pdngen
