@@ -50,12 +50,11 @@ bench (twelve runs, all passing on the RTL), constraints for both modes, and the
 flow of both levels through detailed placement with the core clock met at
 placement at both levels. The partition has been taken through clock tree,
 routing, GDS and views: its sign-off passes every check of its layout, timing,
-power, decks, equivalence, coverage and mutants.
+power, decks, equivalence, coverage and mutants. The top's mutant check catches 30
+of 30 over all modules and 17 of 20 in control logic (run 016).
 
 Open, listed in `signoff/pending` or in `runs/`:
 
-- the top's mutant bars (23 of 30 and 13 of 20 caught, against 26 and 14, run
-  013), with better tests under way;
 - the partition's gate-level runs of `classify` and `errors` and its record row
   (run 015);
 - the top's clock tree, routing, GDS and sign-off run, and with them flat timing,
