@@ -25,6 +25,7 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 014  ingress_buffer detailed place 5        +58       0        n/a      n/a      n/a   n/a       74,328 placed cells: ``CLASSES`` = 5
 015  ingress_port   sign-off       5        +48.8     0        +8.7     0        0     2,264     layout clean at 5 classes; gatesim open
 016  ingress_buffer mutants        5        n/a       n/a      n/a      n/a      n/a   n/a       30 of 30 and 17 of 20 caught: bars met
+017  ingress_port   sign-off       5        +48.8     0        +8.7     0        0     2,264     SIGNOFF PASS at the partition's level
 018  ingress_buffer global route   4        +42.0     0        +6.4     16%      n/a   64,749    overflow above the keep-out; tree 450 ps
 019  ingress_buffer clock tree     4        n/a       n/a      n/a      n/a      n/a   n/a       no tree setting brings top flops under 350 ps
 020  ingress_buffer global route   4        +55       0        n/a      10%      n/a   n/a       lane placement is the cause; RTL copies needed

@@ -17,28 +17,29 @@ drawn by `make top-readme-image`.
 ## Targets and results
 
 Figures come from the runs named in `runs/` (the run table is
-`runs/README.rst`), on the RTL of commit `c843c9c`. The partition is routed
-and signed off at its level; the top is placed only, with ideal clocks and
-placement parasitics. Figures that involve the SRAM or FIFO macros rest on their
+`runs/README.rst`); the partition's are from commit `c2dd263` at five classes,
+where it is routed and signed off at its level. The top reached its clock tree
+and global route (runs 018 to 022, four classes) but is not routed, so its
+timing is at placement with ideal clocks. Figures that involve the SRAM or FIFO macros rest on their
 typical-only views and are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | 015, bench `+test=workload` |
-| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | 015, bench `+test=workload` |
-| cells lost to bank conflicts or FIFO overflow | 0 | 0 | 015, bench `+test=workload` |
-| calendar grant to cell at the south edge | at most 6 cycles | 6 | 015, bench `+test=workload` |
-| setup, partition, SS, both modes | met | +48.8 ps func, +2,599 ps shift | 015 |
+| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | 017, bench `+test=workload` |
+| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | 017, bench `+test=workload` |
+| cells lost to bank conflicts or FIFO overflow | 0 | 0 | 017, bench `+test=workload` |
+| calendar grant to cell at the south edge | at most 6 cycles | 6 | 017, bench `+test=workload` |
+| setup, partition, SS, both modes | met | +48.8 ps func, +2,599 ps shift | 017 |
 | setup, top, SS | met | +58 ps at placement; not routed | 014 |
-| hold, partition, FF, both modes | met | +8.7 ps func and shift | 015 |
+| hold, partition, FF, both modes | met | +8.7 ps func and shift | 017 |
 | hold, top and flat | met | not run on a routed top | open |
-| SLVT share of cells | at most 25% | 4.8% partition, 7.3% top at placement | 015, 007 |
-| core-clock skew across the hierarchy | at most 100 ps | partition alone 20 ps; top has no tree | 015 |
-| core-clock insertion, partition flops / top | at most 600 / 350 ps | 168 ps mean from the partition pin; top has no tree | 015 |
-| MAC-clock insertion and skew | at most 600 ps, 80 ps | 114 ps, 6 ps in the partition | 015 |
+| SLVT share of cells | at most 25% | 4.8% partition, 7.3% top at placement | 017, 007 |
+| core-clock skew across the hierarchy | at most 100 ps | about 40 ps on the top's first tree, unrouted; 20 ps in the partition | 018, 017 |
+| core-clock insertion, partition flops / top | at most 600 / 350 ps | about 380 to 410 ps / 386 to 453 ps at the top's flops: top over | 019 |
+| MAC-clock insertion and skew | at most 600 ps, 80 ps | 114 ps, 6 ps in the partition | 017 |
 | scheduled clock offsets | within 150 ps, within 15 ps of schedule | none scheduled yet | open |
-| hold-buffer area, partition / top | under 8% / 10% | 1.28% / not built | 015 |
-| static IR drop, partition / top share | 0.5% / 1.5% | 0.45% / not run | 015 |
+| hold-buffer area, partition / top | under 8% / 10% | 1.28% / 4.0% before routing | 017, 018 |
+| static IR drop, partition / top share | 0.5% / 1.5% | 0.45% / not run | 017 |
 | placed cells in total | about 178,000 | 194,272 (8 x 14,993 + 74,328) at `CLASSES` = 5 | 001, 014 |
 
 ## What is closed and what is open
@@ -49,18 +50,20 @@ the reference model with its tests, the full RTL of both levels, the top-level
 bench (twelve runs, all passing on the RTL), constraints for both modes, and the
 flow of both levels through detailed placement with the core clock met at
 placement at both levels. The partition has been taken through clock tree,
-routing, GDS and views: its sign-off passes every check of its layout, timing,
-power, decks, equivalence, coverage and mutants. The top's mutant check catches 30
-of 30 over all modules and 17 of 20 in control logic (run 016).
+routing, GDS and views, and gives SIGNOFF PASS at its own level (run 017). The
+top's mutant check catches 30 of 30 over all modules and 17 of 20 in control
+logic (run 016).
 
 Open, listed in `signoff/pending` or in `runs/`:
 
-- the partition's gate-level runs of `classify` and `errors` and its record row
-  (run 015);
-- the top's clock tree, routing, GDS and sign-off run, and with them flat timing,
-  skew across the hierarchy, scheduled offsets, the top's hold-buffer area and its
-  IR drop; the flat checks exist (`make flat-timing clock-tree-flat`) and fail on
-  the placed top;
+- the top's routing, GDS and sign-off run: its global route overflows above the
+  keep-out, where the write lanes pull every partition's head data west (runs
+  018 and 020), and its clock tree puts the top's flops at about 410 to 450 ps
+  against the 350 ps limit (run 019);
+- with them, flat timing, skew across the hierarchy, scheduled offsets, the top's
+  hold-buffer area (4.0% after its first hold repair, run 018) and its IR drop;
+  the flat checks exist (`make flat-timing clock-tree-flat`) and fail on the
+  unrouted top;
 - the placed cell count moves with the top's floorplan (run 001).
 
 The design is not signed off. The RTL is not frozen.
@@ -84,8 +87,10 @@ scan checks, equivalence of that netlist to the RTL, early sign-off of both
 levels, and the project's own checks on their bad inputs.
 
 Other targets: `make port-place`, `make top-place` (each level to detailed
-placement), `make port-route port-gds port-views` (the partition to GDS and
-views), `make checks` (the project's own checks), `make model-test`, `make bench`.
+placement), `make port-route port-gds port-views port-signoff` (the partition to
+GDS, views and its sign-off), `make top-cts top-route` (the top's clock tree and
+routing), `make checks` (the project's own checks), `make model-test`,
+`make bench`.
 Builds go to `build/`.
 
 ## Contents
