@@ -31,4 +31,5 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 020  ingress_buffer global route   4        +55       0        n/a      10%      n/a   n/a       lane placement is the cause; RTL copies needed
 021  ingress_buffer sign-off       4        n/a       n/a      n/a      n/a      3     n/a       unrouted: grid, crossings, equiv pass
 022  ingress_buffer floorplan      4        +66.7     0        n/a      n/a      n/a   n/a       supply via stacks capped at 4 x 4 cuts
+023  ingress_buffer global route   4        -243      -17,363  n/a      55%      n/a   66,350    lane segments in the spine: worse, reverted
 ==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================
