@@ -26,7 +26,9 @@
     "rtl/top_desc_fifo.sv",
     "rtl/top_slot_arbiter.sv",
     "rtl/top_bank_scheduler.sv",
+    "rtl/top_lane_segment.sv",
     "rtl/top_write_lanes.sv",
+    "rtl/top_read_merge.sv",
     "rtl/top_packet_buffer.sv",
     "rtl/top_cell_metadata.sv",
     "rtl/top_read_path.sv",

@@ -57,12 +57,19 @@ At the top:
 2. The bank scheduler, which places up to three writes in the groups that the read
    leaves free.
 3. Four write lanes, one per group. Each lane is an AND-OR of the eight partitions' head
-   data under registered selects, runs along the spine and is registered there.
+   entries (data, address and meta) under registered selects, built as two OR chains
+   along the spine that meet beside the group's macro pairs, and registered there. Each
+   partition has a lane segment in the spine under it, which ANDs its head entry with its
+   four selects and ORs it into the four chains that pass; only one partial word per lane
+   crosses between neighbouring segments. The lane and group write registers have one
+   clock gate per 32 bits.
 4. The packet buffer: sixteen ``fakeram_256x128`` macros in four bank groups.
 5. Cell metadata, two bits per cell (4,096 flops) beside the read mux. The flops are
    clock-gated by row group rather than load-enabled.
-6. The read path: depth-half and group muxes, tags, start-of-packet state per port and
-   class (64 bits) and the output register at the south edge.
+6. The read path: the read mux, tags, start-of-packet state per port and class (64
+   bits) and the output register at the south edge. The read mux is a chain of merges
+   along the spine, one under each group's pairs west of the keep-out and one under the
+   three pairs east of it, so that one merged word runs under the keep-out.
 7. The APB bridge and a pipelined core-clock register bus to the top registers and the
    eight partitions. All configuration lives in the core domain.
 
@@ -369,8 +376,10 @@ M1 to M6.
   M1 to M4, so the top routes over them on M5 to M7. Orientation puts ``rd_out`` at the
   bottom, toward the spine.
 * Spine. The strip below the keep-out is the only east-west path on signal layers. The
-  four lanes (4 x 256) and the east read data, muxed on the east side first (256), pass
-  under the keep-out in a corridor kept free of cells.
+  lane segments stand in a strip across its middle, one under each partition; the four
+  partial lanes (4 x 269) and the east read data, merged on the east side first (256),
+  pass under the keep-out in a corridor kept free of other logic. Each read merge stands
+  in a strip along the top of the spine under its pairs.
 * Pins. MAC ports on the north edge in MAC order above their partitions, the cell output
   on the south edge, APB and scan on the west edge, ``core_clk`` and ``core_rst_n`` on the
   south edge near the middle of the spine.

@@ -8,6 +8,7 @@ package ingress_pkg;
   localparam int WORD_BITS    = 128;
   localparam int ADDR_BITS    = 11;  // 2,048 cells
   localparam int GROUPS       = 4;
+  localparam int LANE_BITS    = 2 + ADDR_BITS + CELL_BITS;  // write lane word: meta, address, data
   localparam int DESC_DEPTH   = 8;   // descriptor FIFO entries per port
   localparam int PORT_CHAINS  = 6;   // scan chains per partition
   localparam int TOP_CHAINS   = 12;  // scan chains of the top's own registers

@@ -17,7 +17,9 @@ module top_packet_buffer
   output logic [CELL_BITS-1:0]              read_data
 );
 
-  localparam int HALF_BITS = CELL_BITS / 2;
+  localparam int HALF_BITS   = CELL_BITS / 2;
+  localparam int GATE_BITS   = 32;
+  localparam int GATE_SLICES = CELL_BITS / GATE_BITS;
 
   logic [GROUPS-1:0][1:0]                 source;        // group and depth half of the read, at the group registers
   logic [GROUPS-1:0][1:0]                 source_sram;   // the same, beside the macro outputs
@@ -31,7 +33,7 @@ module top_packet_buffer
     logic [1:0]           half_enable;
     logic                 write;
     logic [7:0]           row;
-    logic                 data_clk;
+    logic [GATE_SLICES-1:0] data_clk;   // one gate per 32-bit slice
     logic [CELL_BITS-1:0] write_data;
 
     // GROUP REGISTERS
@@ -56,16 +58,20 @@ module top_packet_buffer
       row <= access_row[7:0];
     end
 
-    clock_gate u_data_gate (
-      .clk       (clk),
-      .enable    (lane_valid[g]),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (data_clk)
-    );
+    // Each 32-bit slice of the write data has a clock gate of its own, so that
+    // no gate needs a tree of its own behind it (run 024).
+    for (genvar s = 0; s < GATE_SLICES; s++) begin : g_slice
+      clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (lane_valid[g]),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (data_clk[s])
+      );
 
-    always_ff @(posedge data_clk) begin
-      write_data <= lane_data[g];
+      always_ff @(posedge data_clk[s]) begin
+        write_data[s*GATE_BITS +: GATE_BITS] <= lane_data[g][s*GATE_BITS +: GATE_BITS];
+      end
     end
 
     // MACROS
@@ -100,14 +106,44 @@ module top_packet_buffer
     end
   end
 
-  always_comb begin
-    selected = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int h = 0; h < 2; h++) begin
-        selected = selected | (macro_data[g][h] & {CELL_BITS{source_sram[g][h]}});
-      end
-    end
-  end
+  // The read mux is a chain of merges along the spine, one under each group's
+  // pairs west of the keep-out, from the west edge towards the read data
+  // register, and one under the three pairs east of the keep-out (group 2's
+  // upper depth half and group 3). The two merged words meet at the register.
+  logic [CELL_BITS-1:0] west_merged_0;
+  logic [CELL_BITS-1:0] west_merged_1;
+  logic [CELL_BITS-1:0] west_merged_2;
+  logic [CELL_BITS-1:0] east_merged;
+
+  top_read_merge #(.SOURCES(2)) u_west_merge_0 (
+    .chain_in ('0),
+    .data     ({macro_data[0][1], macro_data[0][0]}),
+    .select   ({source_sram[0][1], source_sram[0][0]}),
+    .merged   (west_merged_0)
+  );
+
+  top_read_merge #(.SOURCES(2)) u_west_merge_1 (
+    .chain_in (west_merged_0),
+    .data     ({macro_data[1][1], macro_data[1][0]}),
+    .select   ({source_sram[1][1], source_sram[1][0]}),
+    .merged   (west_merged_1)
+  );
+
+  top_read_merge #(.SOURCES(1)) u_west_merge_2 (
+    .chain_in (west_merged_1),
+    .data     (macro_data[2][0]),
+    .select   (source_sram[2][0]),
+    .merged   (west_merged_2)
+  );
+
+  top_read_merge #(.SOURCES(3)) u_east_merge (
+    .chain_in ('0),
+    .data     ({macro_data[3][1], macro_data[3][0], macro_data[2][1]}),
+    .select   ({source_sram[3][1], source_sram[3][0], source_sram[2][1]}),
+    .merged   (east_merged)
+  );
+
+  assign selected = west_merged_2 | east_merged;
 
   always_ff @(posedge clk) begin
     read_data <= selected;

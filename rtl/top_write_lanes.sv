@@ -15,9 +15,54 @@ module top_write_lanes
   output logic [GROUPS-1:0][CELL_BITS-1:0]    lane_data
 );
 
+  localparam int GATE_BITS   = 32;
+  localparam int GATE_SLICES = CELL_BITS / GATE_BITS;
+
+  // LANE CHAINS
+  // One segment per partition stands in the spine under it. Lane g is gathered
+  // by two chains that meet at LANE_MEET[g], the segment boundary next to the
+  // group's macro pairs: segments west of it pass their partial lane east,
+  // the others pass it west. Every boundary is then crossed by one partial word
+  // per lane, and the longest chain holds six segments.
+  localparam logic [GROUPS-1:0][2:0] LANE_MEET = {3'd6, 3'd5, 3'd3, 3'd2};   // group 3 .. group 0
+
+  logic [PORTS-1:0][LANE_BITS-1:0]              entry;
+  logic [PORTS-1:0][GROUPS-1:0]                 port_select;
+  logic [PORTS-1:0][GROUPS-1:0][LANE_BITS-1:0]  chain_in;
+  logic [PORTS-1:0][GROUPS-1:0][LANE_BITS-1:0]  chain_out;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_segment
+    assign entry[p] = {wr_meta[p], wr_addr[p], wr_data[p]};
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_link
+      assign port_select[p][g] = lane_select[g][p];
+      if (p < int'(LANE_MEET[g])) begin : g_east
+        if (p == 0) begin : g_end
+          assign chain_in[p][g] = '0;
+        end else begin : g_next
+          assign chain_in[p][g] = chain_out[p-1][g];
+        end
+      end else begin : g_west
+        if (p == PORTS - 1) begin : g_end
+          assign chain_in[p][g] = '0;
+        end else begin : g_next
+          assign chain_in[p][g] = chain_out[p+1][g];
+        end
+      end
+    end
+
+    top_lane_segment u_segment (
+      .select    (port_select[p]),
+      .entry     (entry[p]),
+      .chain_in  (chain_in[p]),
+      .chain_out (chain_out[p])
+    );
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_lane
-    logic                 lane_clk;
+    logic [GATE_SLICES:0] lane_clk;   // one gate per 32-bit data slice, the last for address and meta
     logic                 taken;
+    logic [LANE_BITS-1:0] word;
     logic [CELL_BITS-1:0] data;
     logic [ADDR_BITS-1:0] addr;
     logic [1:0]           meta;
@@ -27,31 +72,34 @@ module top_write_lanes
 
     assign taken = |lane_select[g];
 
-    // AND-OR SELECT
-    always_comb begin
-      data = '0;
-      addr = '0;
-      meta = '0;
-      for (int p = 0; p < PORTS; p++) begin
-        data = data | (wr_data[p] & {CELL_BITS{lane_select[g][p]}});
-        addr = addr | (wr_addr[p] & {ADDR_BITS{lane_select[g][p]}});
-        meta = meta | (wr_meta[p] & {2{lane_select[g][p]}});
+    // MEETING OF THE TWO CHAINS
+    assign word = chain_out[int'(LANE_MEET[g]) - 1][g] | chain_out[int'(LANE_MEET[g])][g];
+    assign {meta, addr, data} = word;
+
+    // LANE REGISTER
+    // Each 32-bit slice of the data has a clock gate of its own, and the address
+    // and meta another, so that each gate drives its flops without a tree of its
+    // own behind it: one gate for all 269 flops put a three-level tree after
+    // the gate and the flops about 100 ps late (run 024).
+    for (genvar s = 0; s <= GATE_SLICES; s++) begin : g_gate
+      clock_gate u_lane_gate (
+        .clk       (clk),
+        .enable    (taken),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (lane_clk[s])
+      );
+    end
+
+    for (genvar s = 0; s < GATE_SLICES; s++) begin : g_slice
+      always_ff @(posedge lane_clk[s]) begin
+        data_q[s*GATE_BITS +: GATE_BITS] <= data[s*GATE_BITS +: GATE_BITS];
       end
     end
 
-    // LANE REGISTER
-    clock_gate u_lane_gate (
-      .clk       (clk),
-      .enable    (taken),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge lane_clk[GATE_SLICES]) begin
       addr_q <= addr;
       meta_q <= meta;
-      data_q <= data;
     end
 
     assign lane_addr[g] = addr_q;
