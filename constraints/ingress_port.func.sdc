@@ -55,8 +55,8 @@ set_false_path -hold -from [get_ports mac_rx_rst_n]
 #   220 ps repeated). It gets 35% of the period (329 ps) and the partition 65%.
 # - Out of the partition the registers here need about 60 ps and up to 100 um to
 #   the edge (about 90 ps buffered), within 30% (282 ps) less uncertainty. The top
-#   gets 70% (659 ps) for the wire to the spine, the three-level lane AND-OR of
-#   eight partitions and its setup.
+#   gets 70% (659 ps) for the wire to the spine, the lane chain along the spine
+#   and its setup.
 # - No minimum is assumed, so hold is met with the data changing at the edge.
 set core_period 941.18
 set south_input_share 0.35
@@ -68,6 +68,10 @@ set_input_delay {*}$core_outside -max [expr {$south_input_share * $core_period}]
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max [expr {$south_output_share * $core_period}] $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+# The south outputs drive up to 140 um of wire to the top's lane segments and
+# registers in the spine, over the keep-out for the partitions above it, where
+# the top can place no repeater. Their drivers are sized for that wire.
+set_load 25 $core_outputs
 
 # PFC STATUS
 # pfc_xoff leaves from core registers toward the MAC, which samples it on its own

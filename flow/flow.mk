@@ -105,7 +105,7 @@ port-views: port-route
 
 # SIGN-OFF
 port-signoff: port-gds port-views
-	signoff run signoff/ingress_port.toml -j $(THREADS) --out $(BUILD)/signoff/ingress_port
+	signoff run signoff/ingress_port.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/ingress_port
 
 # PICTURE
 port-image: port-place

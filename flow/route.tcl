@@ -14,8 +14,18 @@ estimate_parasitics -global_routing
 report_stage 6_global_route
 
 # REPAIR ON GLOBAL ROUTES
+# The nets behind scan_en and test_mode are constant in both modes, so timing
+# gives them no slew; their slews are repaired with the case analysis lifted
+# (left out, a repeater on the scan enable missed the slew limit at sign-off,
+# run 025).
 global_route -start_incremental
-repair_design
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+repair_design -case_ports
+read_modes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

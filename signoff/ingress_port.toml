@@ -1,10 +1,15 @@
 include = "signoff/ingress_port.limits.toml"
 design = "designs/ingress_port.json"
 
+# BUILD FILES
+# A build folder other than build/ is given on the command line (-D build=PATH).
+[vars]
+build = "build"
+
 [files]
-synth = "build/ingress_port/synth/synth.v"
-def = "build/ingress_port/final.def"
-gds = "build/ingress_port/final.gds"
+synth = "$build/ingress_port/synth/synth.v"
+def = "$build/ingress_port/final.def"
+gds = "$build/ingress_port/final.gds"
 
 [[mode]]
 name = "func"
