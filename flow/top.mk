@@ -26,6 +26,10 @@ top_port_lef = $(PORT_VIEW_LEF)
 top_port_lib = $(wildcard $(PORT_VIEW_LIB))
 endif
 
+# The top's stages run on TOP_THREADS threads; results repeat exactly only at
+# the same count.
+TOP_THREADS ?= 8
+top-%: THREADS = $(TOP_THREADS)
 top-%: export FLOW_SETTINGS := $(TOP_SETTINGS)
 top-%: export FLOW_BUILD := $(TOP_BUILD)
 top-%: export PORT_LEF = $(top_port_lef)

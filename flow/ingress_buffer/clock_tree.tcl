@@ -115,60 +115,147 @@ proc clock_mux_of {net} {
   return ""
 }
 
-# Each SRAM clock pin gets a buffer of its own at the pin, in the place of a
-# leaf buffer. Fed beside the nearest ungated leaf, the wire of up to 50 um to
-# the macro made the SRAMs 20 ps later than the top's flops, so the buffer is
-# fed one level further up, from the net into the leaf's parent.
-set leaves {}
+# SRAM CLOCK PINS ON THE SCHEDULE
+# Each SRAM clock pin gets a buffer of its own, timed to bring the pin to its
+# scheduled offset from the mean of the unscheduled flops of both levels (the
+# skew schedule); a partition's flops come its own insertion after its clock
+# pin. Candidate feeds are the ungated core clock nets whose driver lies within
+# sram_feed_distance um of the pin; the buffer's delay is estimated from the
+# length of its wire to the pin.
+set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set driver ""
-  set registers 0
-  foreach leaf [$net getITerms] {
-    if {[$leaf isOutputSignal]} {
-      set driver [$leaf getInst]
-    } elseif {[string match SDF* [[[$leaf getInst] getMaster] getName]]} {
-      incr registers
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
     }
   }
-  if {$driver ne "" && $registers > 0 && [regexp {^BUF} [[$driver getMaster] getName]] \
+  if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] \
       && [clock_mux_of $net] eq "u_core_clock_mux"} {
-    lappend leaves $driver
+    lappend candidates [list $net $driver]
   }
 }
-puts "[llength $leaves] ungated leaves of the core clock"
+puts "[llength $candidates] ungated core clock nets"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean arrival of the unscheduled flops of both levels, the partitions' flops
+# counted at their pins plus the mean insertion of their own tree.
+set top_arrivals {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set arrival [clock_arrival $pin slow]
+  if {$arrival ne ""} {
+    lappend top_arrivals $arrival
+  }
+}
+set port_arrivals {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $sram_macro} {
+    set arrival [clock_arrival [get_pins [$inst getName]/core_clk] slow]
+    if {$arrival ne ""} {
+      lappend port_arrivals [expr {$arrival + $port_clock_insertion}]
+    }
+  }
+}
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+set unscheduled_mean [expr {($top_mean * [llength $top_arrivals] + $port_mean * $port_flops * [llength $port_arrivals]) \
+  / ([llength $top_arrivals] + $port_flops * [llength $port_arrivals])}]
+set sram_target [expr {$unscheduled_mean + $sram_clock_offset}]
+puts [format "unscheduled core flops: top %.1f ps, partitions %.1f ps, mean %.1f ps; SRAM target %.1f ps" \
+  $top_mean $port_mean $unscheduled_mean $sram_target]
+
+# Each pin is fed early, from the latest candidate whose arrival plus the
+# buffer's estimated delay lies at least sram_feed_early ps before the target,
+# through a buffer beside that net's driver; delay buffers are then added one
+# at a time in front of each pin's buffer until the pin comes within
+# sram_offset_tolerance ps of the target or later.
+set sram_buffers {}
 foreach iterm $sram_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
-  set best_distance 0
-  foreach driver $leaves {
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
+  foreach candidate $candidates {
+    lassign $candidate net driver
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+    if {$distance > $sram_feed_distance} {
+      continue
+    }
+    set arrival [clock_arrival [get_pins "[[$driver getInst] getName]/Y"] slow]
+    if {$arrival eq ""} {
+      continue
+    }
+    set estimate [expr {$arrival + $sram_buffer_delay + $distance * $sram_wire_delay}]
+    if {$estimate > $sram_target - $sram_feed_early} {
+      continue
+    }
+    if {$best eq "" || $estimate > $best_estimate} {
+      set best $net
+      set best_estimate $estimate
       set best_distance $distance
+      set best_driver $driver
+      set best_arrival $arrival
     }
   }
   if {$best eq ""} {
-    error "no ungated core clock leaf for [[$iterm getInst] getName]"
+    error "no core clock net within $sram_feed_distance um of [[$iterm getInst] getName] early enough"
   }
   set macro_pin "[[$iterm getInst] getName]/clk"
-  set feed [[$best findITerm A] getNet]
-  foreach term [$feed getITerms] {
-    if {[$term isOutputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
-      set feed [[[$term getInst] findITerm A] getNet]
+  $iterm connect $best
+  lassign [$best_driver getAvgXY] found driver_x driver_y
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $macro_pin] \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram
+  lappend sram_buffers [list $macro_pin [[$iterm getNet] getName]]
+  puts [format "%s fed from %s (%.1f ps, %.0f um away)" $macro_pin [$best getName] $best_arrival $best_distance]
+}
+detailed_placement
+
+# Returns the buffer that drives a net.
+proc net_driver_inst {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
     }
   }
-  $iterm connect $feed
-  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $macro_pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clkbuf_sram -net_name clknet_sram
-  puts "$macro_pin fed beside [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+  return ""
+}
+
+for {set round 0} {$round < $sram_pad_rounds} {incr round} {
+  estimate_parasitics -placement
+  set padded 0
+  foreach entry $sram_buffers {
+    lassign $entry macro_pin net_name
+    set arrival [clock_arrival [get_pins $macro_pin] slow]
+    if {$arrival >= $sram_target - $sram_offset_tolerance} {
+      continue
+    }
+    set buffer [net_driver_inst [$block findNet $net_name]]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins "[$buffer getName]/A"] \
+      -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+      -buffer_name clkdly_sram -net_name clknet_sram_delay
+    incr padded
+  }
+  puts "SRAM clock schedule, round $round: $padded pins padded"
+  if {$padded == 0} {
+    break
+  }
+  detailed_placement
 }
 estimate_parasitics -placement
-report_clock_groups 5_cts_tree
+foreach entry $sram_buffers {
+  set macro_pin [lindex $entry 0]
+  set arrival [clock_arrival [get_pins $macro_pin] slow]
+  puts [format "%s at %.1f ps, offset %.1f ps" $macro_pin $arrival [expr {$arrival - $unscheduled_mean}]]
+}
 
 # PORT BUDGETS
 # The port delays count from the mean clock arrival at the registers, which

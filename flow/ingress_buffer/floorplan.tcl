@@ -132,6 +132,45 @@ foreach inst [$block getInsts] {
 }
 puts "scheduling region: $grouped registers"
 
+# Holds the cells of one kept module (by its instance path) in an inclusive
+# region; the box is in database units.
+proc hold_unit_in_region {name box unit} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first "$unit/" [string map {\\ {}} [$inst getName]]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no cells of $unit in the netlist"
+  }
+  puts "$name: $members cells of $unit"
+}
+
+# LANE SEGMENT REGIONS
+# Each segment's region spans its partition and half of each channel beside it.
+lassign $lane_segment_y segment_y0 segment_y1
+foreach name $partitions {
+  regexp {(\d+)$} $name -> index
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {max([$box xMin] - round($channel / 2 * $dbu), round($core_margin * $dbu))}]
+  set x1 [expr {min([$box xMax] + round($channel / 2 * $dbu), round(($die_width - $core_margin) * $dbu))}]
+  hold_unit_in_region lane_segment_$index \
+    [list $x0 [expr {round($segment_y0 * $dbu)}] $x1 [expr {round($segment_y1 * $dbu)}]] \
+    [format $lane_segment_unit $index]
+}
+
+# READ MERGE REGIONS
+foreach {unit box} $read_merges {
+  hold_unit_in_region [lindex [split $unit .] end] [lmap value $box { expr {round($value * $dbu)} }] $unit
+}
+
 # ROWS AROUND THE KEEP-OUT
 # The row cutter sees only macros, so the keep-out and a margin of one row are
 # cut out of each row here; the rails and taps stop with the rows.

@@ -9,6 +9,17 @@ source flow/ingress_buffer/clock_report.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
+# SLEW MARGIN
+# repair_design on global-route parasitics had not finished its first pass
+# after 25 minutes (run 024). It runs here on placement parasitics instead,
+# with margins that leave room for the detours of global routing, and on the
+# nets of ports under case analysis too.
+estimate_parasitics -placement
+set_dont_use $hold_buffers
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+unset_dont_use $hold_buffers
+detailed_placement
+
 # GLOBAL ROUTE
 # Without -allow_congestion the stage stops here if any overflow is left.
 global_route -congestion_report_file $build_dir/reports/6_route.congestion.rpt -verbose
@@ -16,15 +27,18 @@ estimate_parasitics -global_routing
 report_stage 6_global_route
 
 # REPAIR ON GLOBAL ROUTES
-# Hold-buffer cells serve hold repair alone.
-global_route -start_incremental
+# Hold-buffer cells serve hold repair alone. The repairs work on the parasitics
+# of the first global route, and the design is routed globally again after
+# them. Setup repair changes only the cells of failing paths: its final sizing
+# of every cell had not ended after 13 minutes on the top (run 025).
 set_dont_use $hold_buffers
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_route.congestion.rpt
+global_route -congestion_report_file $build_dir/reports/6_route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_global_route_repaired
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so no diodes are placed.

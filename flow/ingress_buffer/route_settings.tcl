@@ -21,9 +21,27 @@ set clock_cluster_diameter 100
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 
+# SRAM CLOCK SCHEDULE
+# Offset of the SRAM clock pins from the mean of the unscheduled flops (the
+# skew schedule, doc/clock_schedule.tsv), the partition's own insertion and
+# flop count for that mean, and the buffer at each SRAM pin.
+set sram_clock_offset -40.0
+set port_clock_insertion 145.0
+set port_flops 3266
+set sram_feed_distance 150.0
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_buffer_delay 22.0
+set sram_wire_delay 0.25   ;# ps per um from the buffer to the pin
+set sram_feed_early 25.0
+set sram_offset_tolerance 6.0
+set sram_delay_buffer BUFx2_ASAP7_75t_SL
+set sram_pad_rounds 12
+
 # TIMING REPAIR
 set setup_margin 0
 set hold_margin 5
+set slew_margin 30
+set cap_margin 20
 
 # ROUTING
 set min_clock_layer M4

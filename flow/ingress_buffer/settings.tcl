@@ -38,14 +38,35 @@ set pin_channel 9.072
 
 # SPINE
 # The lanes and the east read data cross under the keep-out in a corridor that
-# takes only their repeaters, above the strip that holds the output registers.
+# takes only their repeaters, above the lane segments of the partitions over
+# the keep-out.
 # The slot arbiter and the bank scheduler close one-cycle loops, so their
 # registers are held together just west of the corridor, near the middle of
 # the partition row. The register bus is left out: its port stage has to
 # stand beside each partition.
-set spine_corridor {246 10.8 330 52.92}
-set schedule_region {170 24.3 244 52.92}
+set spine_corridor {246 32.4 330 52.92}
+set schedule_region {170 32.4 244 46.98}
 set schedule_units {u_slot_arbiter.* u_bank_scheduler.*}
+
+# WRITE LANE SEGMENTS
+# Each partition's lane segment is held in the spine under it, in a strip
+# across the middle of the spine, so that the head entry runs straight south
+# and only the partial lanes run east and west, spread above and below the
+# strip. Detailed placement keeps other cells out of a region, so the strips
+# are kept low, about a third full.
+set lane_segment_y {24.3 32.4}
+set lane_segment_unit {u_write_lanes.g_segment[%d].u_segment}
+
+# READ MERGES
+# Each link of the read mux is held in a strip of the spine under the macro
+# pairs whose read data it merges: group 0, group 1, group 2's lower depth
+# half, and the three pairs east of the keep-out.
+set read_merges {
+  u_packet_buffer.u_west_merge_0 {3 46.98 100 52.92}
+  u_packet_buffer.u_west_merge_1 {100 46.98 196 52.92}
+  u_packet_buffer.u_west_merge_2 {196 46.98 244 52.92}
+  u_packet_buffer.u_east_merge   {332 46.98 478 52.92}
+}
 
 # TAPS
 set tap_distance 25
