@@ -13,7 +13,7 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
 
-.PHONY: help model-test bench bench-mutants lock ci signoff-early
+.PHONY: help model-test bench bench-mutants coverage lock ci signoff-early
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -33,8 +33,13 @@ bench:
 bench-mutants:
 	signoff run signoff/ingress_buffer.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
+# Line and branch coverage of the bench at both levels.
+coverage:
+	signoff run signoff/ingress_buffer.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage_top
+	signoff run signoff/ingress_port.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage_port
+
 # CONTINUOUS INTEGRATION
 # The partition is the level that CI places; the top is held to its constraints
 # on its synthesized netlist.
-ci: model-test bench-mutants port-gpl port-check port-equiv port-early top-early \
+ci: model-test bench-mutants coverage port-gpl port-check port-equiv port-early top-early \
   floorplan-check-fails reset-xcheck checks-fail

@@ -40,7 +40,7 @@ level_lefs = $(shell echo 'source flow/asap7.tcl; source $(call level_settings,$
   flat-timing flat-timing-fails clock-tree-flat clock-tree-flat-fails
 
 checks: reset-xcheck scan-shift slvt-share hold-area clock-tree flat-timing clock-tree-flat
-checks-fail: reset-xcheck-fails scan-shift-fails slvt-share-fails hold-area-fails clock-tree-fails \
+checks-fail: reset-xcheck-fails scan-shift-fails slvt-share-fails hold-area-fails clock-tree-fails pending-own-fails \
   flat-timing-fails clock-tree-flat-fails
 
 # Runs a check that writes its figure lines to a log, prints those lines, and
@@ -250,3 +250,66 @@ clock-tree-flat-fails:
 	  FLAT_TOP_NETLIST=tests/cases/flat_timing/ingress_buffer.v FLAT_TOP_SPEF=tests/cases/flat_timing/ingress_buffer.spef \
 	  FLAT_PORT_NETLIST=tests/cases/clock_tree_flat/ingress_port.v FLAT_PORT_SPEF=tests/cases/flat_timing/ingress_port.spef \
 	  CLOCK_FLAT_SDC=tests/cases/flat_timing/ingress_buffer.sdc CLOCK_FLAT_BUILD=$(CHECKS_BUILD)/clock_tree_flat_bad,$(CHECKS_BUILD)/clock_tree_flat_bad.log,core_clk skew: 312 ps over 4 unscheduled flops)
+
+# CHECKS ON THE ROUTED LAYOUTS
+# Each check runs on the routed layouts of both levels and leaves its log and
+# status in ROUTED_RESULTS; the checks that miss are then written into the
+# pending list under their own names (scripts/pending_own.py). A check that
+# cannot run fails.
+ROUTED_RESULTS ?= $(CHECKS_BUILD)/routed
+ROUTED_CHECKS := reset-xcheck scan-shift-routed slvt-share hold-area clock-tree-routed \
+  flat-timing clock-tree-flat floorplan-routed
+
+.PHONY: checks-routed scan-shift-routed clock-tree-routed floorplan-routed pending-own-fails
+
+checks-routed:
+	@mkdir -p $(ROUTED_RESULTS); status=0; \
+	for check in $(ROUTED_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check LAYOUT_STAGE=final > $(ROUTED_RESULTS)/$$check.log 2>&1; \
+	  then echo pass > $(ROUTED_RESULTS)/$$check.status; \
+	  else echo fail > $(ROUTED_RESULTS)/$$check.status; status=1; fi; \
+	  sed "s/^/$$check | /" $(ROUTED_RESULTS)/$$check.log | grep -v "^$$check | make" || true; \
+	done; \
+	$(PYTHON) scripts/pending_own.py --results $(ROUTED_RESULTS) --pending signoff/pending \
+	  $(foreach check,$(ROUTED_CHECKS),--check $(check)) || status=1; \
+	exit $$status
+
+# Scan shift through the routed netlists of the partition alone and of the top
+# with its partitions, each chain flushed from its scan_in to its scan_out.
+scan-shift-routed:
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLISTS=$(PORT_BUILD)/final.v \
+	  SCAN_BUILD=$(CHECKS_BUILD)/scan_shift_port
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLISTS="$(TOP_BUILD)/final.v $(PORT_BUILD)/final.v" \
+	  SCAN_TOP=ingress_buffer SCAN_CLOCKS=scan_clk SCAN_BUILD=$(CHECKS_BUILD)/scan_shift_top
+
+# Clock insertion and skew of each level on its routed wires.
+clock-tree-routed:
+	@status=0; \
+	$(MAKE) --no-print-directory clock-tree CLOCK_LEVEL=ingress_port CLOCK_DATABASE=$(PORT_BUILD)/final.odb \
+	  CLOCK_SPEF=$(PORT_BUILD)/final.spef CLOCK_BUILD=$(CHECKS_BUILD)/clock_tree_port || status=1; \
+	$(MAKE) --no-print-directory clock-tree CLOCK_LEVEL=ingress_buffer CLOCK_DATABASE=$(TOP_BUILD)/final.odb \
+	  CLOCK_SPEF=$(TOP_BUILD)/final.spef CLOCK_BUILD=$(CHECKS_BUILD)/clock_tree_top || status=1; \
+	exit $$status
+
+# Utilization and the floorplan rules on the routed layouts of both levels.
+floorplan-routed:
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --def $(PORT_BUILD)/final.def \
+	  --settings flow/ingress_port.tcl --rules flow/ingress_port.rules.json || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def $(TOP_BUILD)/final.def \
+	  --settings $(TOP_SETTINGS) --rules flow/ingress_buffer.rules.json || status=1; \
+	exit $$status
+
+# The bad input is a results folder where one check failed and another left no
+# status.
+pending-own-fails:
+	@rm -rf $(CHECKS_BUILD)/pending_bad && mkdir -p $(CHECKS_BUILD)/pending_bad
+	@cp -r tests/cases/pending_own/results $(CHECKS_BUILD)/pending_bad/results
+	$(call expect_failure,pending-own-run PENDING_BAD=$(CHECKS_BUILD)/pending_bad,$(CHECKS_BUILD)/pending_bad.log,missing-check: FAIL, no result)
+	@grep -q "^failing-check  *hold area 16.2% (limit 8%): FAIL" $(CHECKS_BUILD)/pending_bad/pending \
+	  || { echo "pending_own.py wrote no row for the failing check"; exit 1; }
+
+.PHONY: pending-own-run
+pending-own-run:
+	@$(PYTHON) scripts/pending_own.py --results $(PENDING_BAD)/results --pending $(PENDING_BAD)/pending \
+	  --check passing-check --check failing-check --check missing-check
