@@ -6,10 +6,14 @@ set views_dir $build_dir/views
 
 if {$view eq "abstract"} {
   # ABSTRACT
-  # Every routed layer is blocked over the die, and the pins stay on the layers
-  # that they were placed on (signals on M5, supplies on M6).
+  # Every routed layer is blocked over the die but for its shapes within
+  # half a micron of the boundary, which stay as drawn, and the pins stay on
+  # the layers that they were placed on (signals on M5, supplies on M6).
+  # Blocked up to the boundary and 23 nm beyond, the south-edge pins lay under
+  # the obstruction, and the top's router reached them with M6 patches inside
+  # the partition: 16,000 of its 18,746 violations (run 025).
   read_db $build_dir/final.odb
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_abstract_lef -bloat_factor 1 -edge_detail 0.5 $views_dir/$design.lef
 } else {
   # TIMING VIEW
   # One corner a session, so that every view keeps its own clock-to-output.

@@ -32,4 +32,6 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 021  ingress_buffer sign-off       4        n/a       n/a      n/a      n/a      3     n/a       unrouted: grid, crossings, equiv pass
 022  ingress_buffer floorplan      4        +66.7     0        n/a      n/a      n/a   n/a       supply via stacks capped at 4 x 4 cuts
 023  ingress_buffer global route   4        -243      -17,363  n/a      55%      n/a   66,350    lane segments in the spine: worse, reverted
+024  ingress_buffer global route   5        +56.6     0        n/a      0.6%     n/a   n/a       lane and read chains along the spine
+025  ingress_buffer detailed route 5        -129.9    n/a      -9.5     0.7%     18746 n/a       partition abstract blocks its own pins
 ==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================

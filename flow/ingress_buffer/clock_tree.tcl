@@ -83,6 +83,21 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# PARTITION CLOCK PINS
+# With port_clocks_off_tree set, the partitions' core clock pins are taken off
+# too and fed after the tree, early by their own insertion, so that the tree
+# is not balanced to their flops.
+set port_clocks {}
+if {$port_clocks_off_tree} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $sram_macro} {
+      set iterm [$inst findITerm core_clk]
+      lappend port_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+
 # TREES
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -119,9 +134,8 @@ proc clock_mux_of {net} {
 # Each SRAM clock pin gets a buffer of its own, timed to bring the pin to its
 # scheduled offset from the mean of the unscheduled flops of both levels (the
 # skew schedule); a partition's flops come its own insertion after its clock
-# pin. Candidate feeds are the ungated core clock nets whose driver lies within
-# sram_feed_distance um of the pin; the buffer's delay is estimated from the
-# length of its wire to the pin.
+# pin. Candidate feeds are the ungated core clock nets; the buffer's delay is
+# estimated from the length of its wire to the pin.
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -142,8 +156,96 @@ puts "[llength $candidates] ungated core clock nets"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean arrival of the unscheduled flops of both levels, the partitions' flops
-# counted at their pins plus the mean insertion of their own tree.
+# Returns the cell that drives a net.
+proc net_driver_inst {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+# Feeds each pin early, from the latest candidate net within the nearest reach
+# (clock_feed_reaches, um) that has one whose arrival plus the buffer's
+# estimated delay lies at least clock_feed_early ps before the target,
+# through a buffer beside that net's driver, then adds delay buffers one at a
+# time in front of each pin's buffer until the pin comes within
+# clock_feed_tolerance ps of the target or later. Returns the pins.
+proc feed_on_schedule {iterms pin_name target buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set fed {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach reach $::clock_feed_reaches {
+      if {$best ne ""} {
+        break
+      }
+    foreach candidate $::candidates {
+      lassign $candidate net driver
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+      if {$distance > $reach} {
+        continue
+      }
+      set arrival [clock_arrival [get_pins "[[$driver getInst] getName]/Y"] slow]
+      if {$arrival eq ""} {
+        continue
+      }
+      set estimate [expr {$arrival + $::clock_feed_delay + $distance * $::clock_feed_wire_delay}]
+      if {$estimate > $target - $::clock_feed_early} {
+        continue
+      }
+      if {$best eq "" || $estimate > $best_estimate} {
+        set best $net
+        set best_estimate $estimate
+        set best_distance $distance
+        set best_driver $driver
+        set best_arrival $arrival
+      }
+    }
+    }
+    set pin "[[$iterm getInst] getName]/$pin_name"
+    if {$best eq ""} {
+      error "no core clock net within [lindex $::clock_feed_reaches end] um of $pin early enough"
+    }
+    $iterm connect $best
+    lassign [$best_driver getAvgXY] found driver_x driver_y
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] \
+      -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+      -buffer_name clkbuf_$prefix -net_name clknet_$prefix
+    lappend fed [list $pin [[$iterm getNet] getName]]
+    puts [format "%s fed from %s (%.1f ps, %.0f um away)" $pin [$best getName] $best_arrival $best_distance]
+  }
+  detailed_placement
+  for {set round 0} {$round < $::clock_feed_rounds} {incr round} {
+    estimate_parasitics -placement
+    set padded 0
+    foreach entry $fed {
+      lassign $entry pin net_name
+      if {[clock_arrival [get_pins $pin] slow] >= $target - $::clock_feed_tolerance} {
+        continue
+      }
+      set buffer [net_driver_inst [$block findNet $net_name]]
+      lassign [$buffer getLocation] buffer_x buffer_y
+      insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins "[$buffer getName]/A"] \
+        -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+        -buffer_name clkdly_$prefix -net_name clknet_${prefix}_delay
+      incr padded
+    }
+    puts "$prefix clock pins, round $round: $padded pins padded"
+    if {$padded == 0} {
+      break
+    }
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  return [lmap entry $fed { lindex $entry 0 }]
+}
+
+# Mean arrival of the top's flops
 set top_arrivals {}
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -155,6 +257,102 @@ foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     lappend top_arrivals $arrival
   }
 }
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+
+# Partition pins taken off the tree get a chain of repeaters each from the
+# core clock mux: up the gap west of the keep-out to the band under the
+# partitions, along the band, and up to the pin. They are then padded to one
+# arrival, their own insertion before the mean of the top's flops or, if that
+# cannot be reached, the latest of them.
+proc feed_by_chain {iterm source_iterm pin_name prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [own_xy $source_iterm] x0 y0
+  lassign [own_xy $iterm] x1 y1
+  set points [list [list $x0 $y0] [list $::port_chain_x $y0] [list $::port_chain_x $::port_chain_y] \
+    [list $x1 $::port_chain_y] [list $x1 $y1]]
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] ax ay
+    lassign [lindex $points $i] bx by
+    set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+  }
+  set count [expr {max(1, int(ceil($length / $::port_chain_span)))}]
+  set feed [$source_iterm getNet]
+  for {set k 0} {$k < $count} {incr k} {
+    # the first buffer stands at the source, the others every length / count
+    set along [expr {$length * $k / $count}]
+    set walked 0.0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] ax ay
+      lassign [lindex $points $i] bx by
+      set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+      if {$walked + $step >= $along} {
+        set f [expr {$step > 0 ? ($along - $walked) / $step : 0}]
+        set x [expr {$ax + ($bx - $ax) * $f}]
+        set y [expr {$ay + ($by - $ay) * $f}]
+        break
+      }
+      set walked [expr {$walked + $step}]
+    }
+    set index [incr ::chain_count]
+    set net [odb::dbNet_create $block clknet_${prefix}_$index]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::port_feed_buffer] clkbuf_${prefix}_$index]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
+    set feed $net
+  }
+  $iterm connect $feed
+  puts [format "%s/%s: %d repeaters over %.0f um" [[$iterm getInst] getName] $pin_name $count $length]
+  return [list "[[$iterm getInst] getName]/$pin_name" [$feed getName]]
+}
+
+proc own_xy {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+if {[llength $port_clocks]} {
+  set ::chain_count 0
+  set mux_output [[$block findInst $core_clock_mux_output] findITerm Y]
+  set chains [lmap iterm $port_clocks { feed_by_chain $iterm $mux_output core_clk port }]
+  detailed_placement
+  estimate_parasitics -placement
+  set reached [lmap entry $chains { clock_arrival [get_pins [lindex $entry 0]] slow }]
+  set port_target [expr {max($top_mean - $port_clock_insertion, [tcl::mathfunc::max {*}$reached])}]
+  puts [format "partition pins reached at %s ps; target %.1f ps" [join [lmap a $reached {format %.1f $a}] " "] $port_target]
+  for {set round 0} {$round < $clock_feed_rounds} {incr round} {
+    set padded 0
+    foreach entry $chains {
+      lassign $entry pin net_name
+      if {[clock_arrival [get_pins $pin] slow] >= $port_target - $clock_feed_tolerance} {
+        continue
+      }
+      set buffer [net_driver_inst [$block findNet $net_name]]
+      lassign [$buffer getLocation] buffer_x buffer_y
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "[$buffer getName]/A"] \
+        -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+        -buffer_name clkdly_port -net_name clknet_port_delay
+      incr padded
+    }
+    puts "port clock pins, round $round: $padded pins padded"
+    if {$padded == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# Mean of the unscheduled flops of both levels, the partitions' flops counted
+# at their pins plus the mean insertion of their own tree.
 set port_arrivals {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $sram_macro} {
@@ -164,7 +362,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
 set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
 set unscheduled_mean [expr {($top_mean * [llength $top_arrivals] + $port_mean * $port_flops * [llength $port_arrivals]) \
   / ([llength $top_arrivals] + $port_flops * [llength $port_arrivals])}]
@@ -172,89 +369,13 @@ set sram_target [expr {$unscheduled_mean + $sram_clock_offset}]
 puts [format "unscheduled core flops: top %.1f ps, partitions %.1f ps, mean %.1f ps; SRAM target %.1f ps" \
   $top_mean $port_mean $unscheduled_mean $sram_target]
 
-# Each pin is fed early, from the latest candidate whose arrival plus the
-# buffer's estimated delay lies at least sram_feed_early ps before the target,
-# through a buffer beside that net's driver; delay buffers are then added one
-# at a time in front of each pin's buffer until the pin comes within
-# sram_offset_tolerance ps of the target or later.
-set sram_buffers {}
-foreach iterm $sram_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net driver
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
-    if {$distance > $sram_feed_distance} {
-      continue
-    }
-    set arrival [clock_arrival [get_pins "[[$driver getInst] getName]/Y"] slow]
-    if {$arrival eq ""} {
-      continue
-    }
-    set estimate [expr {$arrival + $sram_buffer_delay + $distance * $sram_wire_delay}]
-    if {$estimate > $sram_target - $sram_feed_early} {
-      continue
-    }
-    if {$best eq "" || $estimate > $best_estimate} {
-      set best $net
-      set best_estimate $estimate
-      set best_distance $distance
-      set best_driver $driver
-      set best_arrival $arrival
-    }
-  }
-  if {$best eq ""} {
-    error "no core clock net within $sram_feed_distance um of [[$iterm getInst] getName] early enough"
-  }
-  set macro_pin "[[$iterm getInst] getName]/clk"
-  $iterm connect $best
-  lassign [$best_driver getAvgXY] found driver_x driver_y
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $macro_pin] \
-    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
-    -buffer_name clkbuf_sram -net_name clknet_sram
-  lappend sram_buffers [list $macro_pin [[$iterm getNet] getName]]
-  puts [format "%s fed from %s (%.1f ps, %.0f um away)" $macro_pin [$best getName] $best_arrival $best_distance]
+foreach pin [feed_on_schedule $sram_clocks clk $sram_target $sram_clock_buffer sram] {
+  set arrival [clock_arrival [get_pins $pin] slow]
+  puts [format "%s at %.1f ps, offset %.1f ps" $pin $arrival [expr {$arrival - $unscheduled_mean}]]
 }
-detailed_placement
-
-# Returns the buffer that drives a net.
-proc net_driver_inst {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return ""
-}
-
-for {set round 0} {$round < $sram_pad_rounds} {incr round} {
-  estimate_parasitics -placement
-  set padded 0
-  foreach entry $sram_buffers {
-    lassign $entry macro_pin net_name
-    set arrival [clock_arrival [get_pins $macro_pin] slow]
-    if {$arrival >= $sram_target - $sram_offset_tolerance} {
-      continue
-    }
-    set buffer [net_driver_inst [$block findNet $net_name]]
-    lassign [$buffer getLocation] buffer_x buffer_y
-    insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins "[$buffer getName]/A"] \
-      -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
-      -buffer_name clkdly_sram -net_name clknet_sram_delay
-    incr padded
-  }
-  puts "SRAM clock schedule, round $round: $padded pins padded"
-  if {$padded == 0} {
-    break
-  }
-  detailed_placement
-}
-estimate_parasitics -placement
-foreach entry $sram_buffers {
-  set macro_pin [lindex $entry 0]
-  set arrival [clock_arrival [get_pins $macro_pin] slow]
-  puts [format "%s at %.1f ps, offset %.1f ps" $macro_pin $arrival [expr {$arrival - $unscheduled_mean}]]
+foreach iterm $port_clocks {
+  set pin "[[$iterm getInst] getName]/core_clk"
+  puts [format "%s at %.1f ps" $pin [clock_arrival [get_pins $pin] slow]]
 }
 
 # PORT BUDGETS

@@ -5,6 +5,7 @@ set shift_sdc constraints/ingress_buffer.shift.sdc
 
 # CLOCK MUXES
 set clock_mux_cells {u_*_clock_mux.*}
+set core_clock_mux_output u_core_clock_mux.u_out_nand
 set clock_mux_inset 2.0   ;# from the clock pin into the core, um
 
 # CLOCK TREE
@@ -28,17 +29,32 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set sram_clock_offset -40.0
 set port_clock_insertion 145.0
 set port_flops 3266
-set sram_feed_distance 150.0
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
-set sram_buffer_delay 22.0
-set sram_wire_delay 0.25   ;# ps per um from the buffer to the pin
-set sram_feed_early 25.0
-set sram_offset_tolerance 6.0
-set sram_delay_buffer BUFx2_ASAP7_75t_SL
-set sram_pad_rounds 12
+
+# PARTITION CLOCK PINS
+# 1: off the builder's tree, each fed after it by a chain of repeaters up the
+# gap west of the keep-out (x) and along the band under the partitions (y),
+# a repeater every port_chain_span um at most.
+set port_clocks_off_tree 0
+set port_feed_buffer BUFx24_ASAP7_75t_SL
+set port_chain_x 243.5
+set port_chain_y 145.0
+set port_chain_span 80.0
+
+# FEEDS OF PINS AFTER THE TREE
+# Reaches searched for a feed, nearest first, the feeding buffer's delay and
+# its wire's delay per um for the choice of a feed, the lead kept for delay buffers, their cell, the
+# tolerance and the most rounds of padding.
+set clock_feed_reaches {40.0 80.0 150.0}
+set clock_feed_delay 22.0
+set clock_feed_wire_delay 0.35
+set clock_feed_early 25.0
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+set clock_feed_tolerance 6.0
+set clock_feed_rounds 12
 
 # TIMING REPAIR
-set setup_margin 0
+set setup_margin 80
 set hold_margin 5
 set slew_margin 30
 set cap_margin 20
