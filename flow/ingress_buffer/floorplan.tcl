@@ -41,6 +41,18 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
     {*}[lmap value $keepout { expr {round($value * $dbu)} }]
 }
 
+# CLOSED GAPS
+# Gaps beside the keep-out that are closed to cells and to M1 to M6 as well,
+# so that the wires of the partitions above the keep-out cross it on M7
+# rather than crowding down the gap (run 026).
+foreach box $closed_gaps {
+  create_blockage -region $box
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      {*}[lmap value $box { expr {round($value * $dbu)} }]
+  }
+}
+
 # PARTITIONS
 # A row along the north edge in MAC order, u_port_0 at the west. The gap above
 # leaves room for the short M5 stubs from the MAC pins, and the gap below for
@@ -60,7 +72,11 @@ if {$channel < 2.0} {
 }
 set row_start [expr {($die_width - $partition_count * $partition_width - ($partition_count - 1) * $channel) / 2}]
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
-set partition_bottom [expr {($keepout_y1 + $core_top - $partition_height) / 2}]
+if {$partition_band > 0} {
+  set partition_bottom [expr {$keepout_y1 + $partition_band}]
+} else {
+  set partition_bottom [expr {($keepout_y1 + $core_top - $partition_height) / 2}]
+}
 set partition_bottom [expr {ceil($partition_bottom / $row_height) * $row_height}]
 if {$partition_bottom < $keepout_y1 + 0.5 || $partition_bottom + $partition_height > $core_top} {
   error "partitions of [format %.2f $partition_height] um do not fit above the keep-out"
@@ -174,8 +190,16 @@ foreach {unit box} $read_merges {
 # ROWS AROUND THE KEEP-OUT
 # The row cutter sees only macros, so the keep-out and a margin of one row are
 # cut out of each row here; the rails and taps stop with the rows.
-set cut_x0 [expr {round(($keepout_x0 - $macro_halo_x) * $dbu)}]
-set cut_x1 [expr {round(($keepout_x1 + $macro_halo_x) * $dbu)}]
+# Closed gaps beside the keep-out widen the cut.
+set cut_left $keepout_x0
+set cut_right $keepout_x1
+foreach box $closed_gaps {
+  lassign $box gap_x0 gap_y0 gap_x1 gap_y1
+  set cut_left [expr {min($cut_left, $gap_x0)}]
+  set cut_right [expr {max($cut_right, $gap_x1)}]
+}
+set cut_x0 [expr {round(($cut_left - $macro_halo_x) * $dbu)}]
+set cut_x1 [expr {round(($cut_right + $macro_halo_x) * $dbu)}]
 set cut_y0 [expr {round(($keepout_y0 - $macro_halo_y) * $dbu)}]
 set cut_y1 [expr {round(($keepout_y1 + $macro_halo_y) * $dbu)}]
 foreach row [$block getRows] {

@@ -54,7 +54,7 @@ set clock_feed_tolerance 6.0
 set clock_feed_rounds 12
 
 # TIMING REPAIR
-set setup_margin 80
+set setup_margin 40
 set hold_margin 5
 set slew_margin 30
 set cap_margin 20

@@ -26,6 +26,15 @@ set min_routing_layer M2
 set max_routing_layer M7
 set edge_space 3.0
 set max_channel 12.0
+# Height of the band between the keep-out and the partition row, where the
+# partitions' south-edge pins fan out and climb to M7 (0: the row centred
+# between the keep-out and the north edge, which left 14.3 um). Boxes beside
+# the keep-out are closed like it: the 5 um gap between the macro pair of
+# group 2 and the keep-out drew the head data of u_port_4 down it instead of
+# over the keep-out on M7. With both, global route on the placed top had 0.5%
+# of the die over capacity, against 2.2% without (run 026).
+set partition_band 22.0
+set closed_gaps {{241.2 54 246 138}}
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 
