@@ -20,11 +20,14 @@ module top_write_lanes
 
   // LANE CHAINS
   // One segment per partition stands in the spine under it. Lane g is gathered
-  // by two chains that meet at LANE_MEET[g], the segment boundary next to the
+  // by two chains that meet at LANE_MEET[g], a segment boundary near the
   // group's macro pairs: segments west of it pass their partial lane east,
   // the others pass it west. Every boundary is then crossed by one partial word
-  // per lane, and the longest chain holds six segments.
-  localparam logic [GROUPS-1:0][2:0] LANE_MEET = {3'd6, 3'd5, 3'd3, 3'd2};   // group 3 .. group 0
+  // per lane. Groups 0 and 1 meet west of the keep-out and groups 2 and 3 in
+  // the corridor, so that no chain holds more than five segments: six, for
+  // groups 0 and 3 meeting beside their own pairs, missed setup by 162 ps on
+  // global routes (run 026).
+  localparam logic [GROUPS-1:0][2:0] LANE_MEET = {3'd5, 3'd5, 3'd3, 3'd3};   // group 3 .. group 0
 
   logic [PORTS-1:0][LANE_BITS-1:0]              entry;
   logic [PORTS-1:0][GROUPS-1:0]                 port_select;
