@@ -54,7 +54,7 @@ fi
 endef
 
 .PHONY: top-synth top-port-view top-floorplan top-gpl top-repair top-place top-cts top-route top-gds \
-  top-bumps top-signoff top-early top-image top-check
+  top-finish top-bumps top-signoff top-early top-image top-check
 
 # SYNTHESIS
 top_synth_inputs = $(TOP_RTL) $(TOP_SDC) $(TOP_KIT) tools/synth.tcl tools/top_synth.tcl
@@ -103,20 +103,26 @@ top-place: top-repair
 TOP_ROUTE_SETTINGS := flow/ingress_buffer/route_settings.tcl
 TOP_ROUTED_COMMON = $(TOP_KIT) $(TOP_ROUTE_SETTINGS) $(TOP_SDC) constraints/ingress_buffer.shift.sdc \
   flow/open_corners.tcl flow/ingress_buffer/clock_report.tcl $(top_port_lib) $(top_port_lib:_slow.lib=_fast.lib)
-top-cts top-route: private export FLOW_SETTINGS := $(TOP_ROUTE_SETTINGS)
+top-cts top-route top-finish: private export FLOW_SETTINGS := $(TOP_ROUTE_SETTINGS)
 
 top_cts_inputs = $(TOP_BUILD)/4_detail_place.odb $(TOP_ROUTED_COMMON) flow/ingress_buffer/clock_tree.tcl
 top-cts: top-place
 	$(call top_keyed_stage,5_cts,$(top_cts_inputs),$(call layout_stage,flow/ingress_buffer/clock_tree.tcl,$(TOP_BUILD)/5_cts.log))
 
-# ROUTING AND FILL
-# The IR estimate at the end feeds the grid at the bumps, at the SS supply.
+# ROUTING
+# The finishing stage's IR estimate feeds the grid at the bumps, at the SS
+# supply.
 top_route_inputs = $(TOP_BUILD)/5_cts.odb $(TOP_ROUTED_COMMON) flow/ingress_buffer/route.tcl scripts/bump_sources.py
 top_route_command = mkdir -p $(TOP_BUILD)/bumps \
   && $(PYTHON) scripts/bump_sources.py $(TOP_BUILD)/1_floorplan.def --vsrc-dir $(TOP_BUILD)/bumps --supply 0.63 > /dev/null \
   && $(call layout_stage,flow/ingress_buffer/route.tcl,$(TOP_BUILD)/6_route.log)
 top-route: top-cts
 	$(call top_keyed_stage,6_route,$(top_route_inputs),$(top_route_command))
+
+# ECO ROUTING, FILL, EXTRACTION AND IR ESTIMATE
+top_finish_inputs = $(TOP_BUILD)/6_route.odb $(TOP_ROUTED_COMMON) flow/ingress_buffer/finish.tcl
+top-finish: top-route
+	$(call top_keyed_stage,7_finish,$(top_finish_inputs),$(call layout_stage,flow/ingress_buffer/finish.tcl,$(TOP_BUILD)/7_finish.log))
 
 # GDS
 # The routed DEF is merged with the kit's cell layouts and the partition's GDS.
@@ -128,7 +134,7 @@ top_gds_command = $(KLAYOUT) -zz -rd def_file=$(TOP_BUILD)/final.def -rd gds_fil
   -rd technology_file=$(kit_dir)/KLayout/asap7.lyt -rd lef_files="$(top_lefs)" -rd cell_gds_files="$(kit_gds) $(PORT_GDS)" \
   -rd empty_cells='fake.*' -r flow/merge_gds.py > $(TOP_BUILD)/7_gds.log 2>&1 \
   || { tail -n 30 $(TOP_BUILD)/7_gds.log; exit 1; }
-top-gds: top-route
+top-gds: top-finish
 	$(call top_keyed_stage,7_gds,$(top_gds_inputs),$(top_gds_command))
 
 # SUPPLY FEED POINTS

@@ -14,6 +14,43 @@ if {$view eq "abstract"} {
   # the partition: 16,000 of its 18,746 violations (run 025).
   read_db $build_dir/final.odb
   write_abstract_lef -bloat_factor 1 -edge_detail 0.5 $views_dir/$design.lef
+  # Only the signal pins' layer keeps its edge. Every other layer is blocked
+  # over the whole die: with the edge open on M6, the top's router laid M6
+  # inside the partition beside the end of one of its M6 wires, six
+  # violations a partition that rerouting did not clear (run 026).
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+  set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+  set file [open $views_dir/$design.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obs 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+      lappend kept $line
+      foreach blocked $abstract_blocked_layers {
+        lappend kept "    LAYER $blocked ;" [format "     RECT  0 0 %g %g ;" $width $height]
+      }
+      continue
+    }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      if {$layer in $abstract_blocked_layers} {
+        continue
+      }
+    } elseif {$in_obs && $layer in $abstract_blocked_layers} {
+      continue
+    }
+    lappend kept $line
+  }
+  set file [open $views_dir/$design.lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
 } else {
   # TIMING VIEW
   # One corner a session, so that every view keeps its own clock-to-output.

@@ -26,14 +26,13 @@ global_route -congestion_report_file $build_dir/reports/6_route.congestion.rpt -
 estimate_parasitics -global_routing
 report_stage 6_global_route
 
-# REPAIR ON GLOBAL ROUTES
-# Hold-buffer cells serve hold repair alone. The repairs work on the parasitics
-# of the first global route, and the design is routed globally again after
-# them. Setup repair changes only the cells of failing paths: its final sizing
-# of every cell had not ended after 13 minutes on the top (run 025).
-set_dont_use $hold_buffers
-repair_timing -setup -setup_margin $setup_margin -few_cells
-unset_dont_use $hold_buffers
+# HOLD REPAIR ON GLOBAL ROUTES
+# Hold repair works on the parasitics of the first global route, and the
+# design is routed globally again after it. Setup is repaired after the tree
+# only, with a margin for the wires that global routing adds: on the top,
+# setup repair on global routes sized every cell for 13 minutes without ending,
+# and with -few_cells took 16 minutes and left the worst slack where it was
+# (run 026).
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -congestion_report_file $build_dir/reports/6_route.congestion.rpt
@@ -48,36 +47,8 @@ check_antennas -report_file $build_dir/reports/6_route.antenna.rpt
 detailed_route -output_drc $build_dir/reports/6_route.drc.rpt -verbose 1
 set violations [finish_route]
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 # SAVE
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fill_cells [list $tap_master]] $build_dir/final.v
-report_wire_length -summary > $build_dir/reports/6_route.wires.rpt
-
-# ROUTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-report_stage 6_route
-report_latency 6_route
-report_clock_groups 6_route
-
-# IR DROP ESTIMATE
-# The platform gives M8 and M9 no resistance, which stops the analysis, so
-# they take the extraction rules' values. The sources are the bumps that the
-# sign-off configuration also feeds.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow -vsrc $build_dir/bumps/$net.vsrc \
-    -voltage_file $build_dir/reports/6_route.$net.voltage.csv
-}
-
-if {$violations} {
-  error "$violations routing violations are left"
-}
+# The nets left in violation, the fill, extraction and the IR estimate are the
+# next stage's (finish.tcl).
+write_db $build_dir/6_route.odb
+puts "$violations routing violations are left for the finishing stage"

@@ -60,6 +60,7 @@ set slew_margin 30
 set cap_margin 20
 
 # ROUTING
+set eco_rounds 3
 set min_clock_layer M4
 set routing_adjustment 0.25
 set fill_cells {}

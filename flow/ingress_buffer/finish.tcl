@@ -1,0 +1,86 @@
+set stage_input 6_route
+set ::clock_tree_built 1
+source flow/open_corners.tcl
+source flow/ingress_buffer/clock_report.tcl
+set block [ord::get_db_block]
+
+# LAYERS
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# ECO ROUTING OF THE LAST VIOLATIONS
+# The nets that detailed routing left in violation lose their wires and are
+# routed again, with their neighbours left as they are, up to eco_rounds
+# times. On the first routed top, one pin of each partition beside a short M6
+# wire inside the partition kept six violations (run 026).
+proc violating_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+set report $build_dir/reports/6_route.drc.rpt
+set violations [llength [violating_nets $report]]
+for {set round 0} {$round < $eco_rounds && $violations > 0} {incr round} {
+  set names [violating_nets $report]
+  puts "ECO round $round: [llength $names] nets in violation"
+  remove_fillers
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set report $build_dir/reports/7_finish.drc.$round.rpt
+  detailed_route -output_drc $report -verbose 1
+  set violations [finish_route]
+}
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# SAVE
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fill_cells [list $tap_master]] $build_dir/final.v
+report_wire_length -summary > $build_dir/reports/7_finish.wires.rpt
+
+# ROUTED TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_stage 7_finish
+report_latency 7_finish
+report_clock_groups 7_finish
+
+# IR DROP ESTIMATE
+# The platform gives M8 and M9 no resistance, which stops the analysis, so
+# they take the extraction rules' values. The sources are the bumps that the
+# sign-off configuration also feeds.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -vsrc $build_dir/bumps/$net.vsrc \
+    -voltage_file $build_dir/reports/7_finish.$net.voltage.csv
+}
+
+if {$violations} {
+  error "$violations routing violations are left"
+}
