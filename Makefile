@@ -13,7 +13,7 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
 
-.PHONY: help model-test bench bench-mutants coverage lock ci signoff-early
+.PHONY: help model-test bench bench-mutants coverage lock ci signoff-early signoff
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -21,6 +21,7 @@ help:
 	@echo "make bench       lock, design and bench checks of the top"
 	@echo "make port-place  partition to detailed placement"
 	@echo "make top-place   top to detailed placement"
+	@echo "make signoff     both levels to GDS, the sign-off command and the own checks"
 
 # REFERENCE MODEL
 model-test:
@@ -37,6 +38,17 @@ bench-mutants:
 coverage:
 	signoff run signoff/ingress_buffer.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage_top
 	signoff run signoff/ingress_port.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage_port
+
+# SIGN-OFF OF EVERY LEVEL
+# Builds both levels to GDS and views, runs the sign-off command on each
+# (partition first) and the project's own checks on the routed layouts, which
+# write their misses into signoff/pending. It fails if any of them fails.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory port-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory checks-routed || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The partition is the level that CI places; the top is held to its constraints

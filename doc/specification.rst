@@ -369,7 +369,10 @@ M1 to M6.
   about 54 x 100 um with 6 um channels (8 x 54 + 7 x 6 = 474 um). The MAC pins and
   ``pfc_xoff`` are on each partition's north edge. ``wr_*``, ``rd_*`` and ``reg_*`` are on
   its south edge on M5. The three FIFO macros sit between the MAC-side and core-side
-  logic. P4 and P5 lie above the keep-out and reach the spine over it on M7.
+  logic. P4 and P5 lie above the keep-out and reach the spine over it on M7. The row
+  stands 22 um above the keep-out, so that the south-edge pins fan out and climb to M7
+  in the band between, and the 5 um gap between group 2's lower pair and the keep-out
+  is closed like the keep-out.
 * Macros. Eight pairs of upright 16.72 x 84 um macros. The pins of a pair face an 8 to
   10 um channel that holds the group registers and hold buffers. Five pairs lie west of
   the keep-out and three east. Group 2 has one depth half on each side. The macros block

@@ -164,7 +164,7 @@ top-check: top-place
 	  --settings $(TOP_SETTINGS) --rules flow/ingress_buffer.rules.json
 
 # README PICTURE
-# doc/ingress_buffer.png is generated here, from the top's placed layout.
-top-readme-image: top-place
-	IMAGE_WIDTH=720 IMAGE_FILE=$(CURDIR)/doc/ingress_buffer.png QT_QPA_PLATFORM=offscreen \
+# doc/ingress_buffer.png is generated here, from the top's routed layout.
+top-readme-image: top-finish
+	IMAGE_WIDTH=720 IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_FILE=$(CURDIR)/doc/ingress_buffer.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/ingress_buffer/image.tcl > $(TOP_BUILD)/readme_image.log 2>&1

@@ -78,11 +78,14 @@ def def_sections(text):
         words = statement.split()
         if not words:
             continue
-        if words[0] == "END" and len(words) > 1 and words[1] in sections:
+        # Any section ends with END and its name on a line without a
+        # semicolon, so that line joins the next statement; sections that are
+        # not read here (NONDEFAULTRULES, for one) end the same way.
+        while words and words[0] == "END" and len(words) > 1 and words[1] != "DESIGN":
             current = "HEADER"
             words = words[2:]
-            if not words:
-                continue
+        if not words:
+            continue
         if current == "HEADER" and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS",
                                                 "BLOCKAGES", "VIAS", "GROUPS", "REGIONS"):
             current = words[0]
@@ -174,7 +177,11 @@ def check_utilization(layout, masters, settings, rules, report):
     die_area = (die[2] - die[0]) * (die[3] - die[1])
     used = 0.0
     missing = set()
+    fill = settings.get("fill_cells", "").split()
     for component in layout["components"].values():
+        # Filler cells of a routed layout only take up the free sites.
+        if component["master"] in fill:
+            continue
         if component["master"] not in masters:
             missing.add(component["master"])
             continue

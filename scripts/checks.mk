@@ -296,8 +296,8 @@ floorplan-routed:
 	@status=0; \
 	$(PYTHON) scripts/check_floorplan.py --def $(PORT_BUILD)/final.def \
 	  --settings flow/ingress_port.tcl --rules flow/ingress_port.rules.json || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --def $(TOP_BUILD)/final.def \
-	  --settings $(TOP_SETTINGS) --rules flow/ingress_buffer.rules.json || status=1; \
+	PORT_LEF=$(top_port_lef) $(PYTHON) scripts/check_floorplan.py --def $(TOP_BUILD)/final.def \
+	  --settings $(TOP_ROUTE_SETTINGS) --rules flow/ingress_buffer.rules.json || status=1; \
 	exit $$status
 
 # The bad input is a results folder where one check failed and another left no

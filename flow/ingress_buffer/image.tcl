@@ -6,7 +6,12 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $build_dir/4_detail_place.def
+# The placed layout, or the DEF that IMAGE_DEF names.
+if {[info exists ::env(IMAGE_DEF)]} {
+  read_def $::env(IMAGE_DEF)
+} else {
+  read_def $build_dir/4_detail_place.def
+}
 
 # VIEW
 # Cells, macros, pins and the keep-out are drawn; the supply wires and the taps
@@ -18,6 +23,11 @@ set view {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/*" visible true
+  if {[info exists ::env(IMAGE_DEF)]} {
+    # On a routed layout the wires would hide the cells and macros.
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+  }
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
