@@ -56,6 +56,26 @@ for {set round 0} {$round < $eco_rounds && $violations > 0} {incr round} {
   set violations [finish_route]
 }
 
+# SLEWS UNDER CASE ANALYSIS
+# The nets behind scan_en and test_mode are constant in both modes, so timing
+# gives them no slew, and the repairs before left 24 pins of the scan enable
+# and test mode nets over the slew limit at sign-off (run 026). Their slews
+# are repaired with the case analysis lifted and the changed nets routed again.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+remove_fillers
+global_route -start_incremental
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/7_finish.drc.slews.rpt -verbose 1
+set violations [finish_route]
+read_modes
+
 # TIMING ECO ON THE ROUTED TOP
 # Setup and hold are repaired on extracted parasitics, the changed nets routed
 # again and extracted, in rounds that are undone where they lose. The top's
