@@ -34,4 +34,6 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 023  ingress_buffer global route   4        -243      -17,363  n/a      55%      n/a   66,350    lane segments in the spine: worse, reverted
 024  ingress_buffer global route   5        +56.6     0        n/a      0.6%     n/a   n/a       lane and read chains along the spine
 025  ingress_buffer detailed route 5        -129.9    n/a      -9.5     0.7%     18746 n/a       partition abstract blocks its own pins
+026  ingress_port   sign-off       5        +33.8     0        +8.2     0        0     2,286     SIGNOFF PASS, figures recorded
+026  ingress_buffer sign-off       5        +9.0      0        +4.6     0.6%     24    n/a       routed to GDS; slews, DRC at pins, clocks open
 ==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================

@@ -9,95 +9,138 @@ beside each read in four SRAM bank groups. Each MAC stream is hardened once as t
 partition `ingress_port` and placed eight times. The block is built in ASAP7 and
 configured over APB.
 
-![Placed top level: eight partitions along the north edge, sixteen SRAMs around the keep-out, the spine along the south](doc/ingress_buffer.png)
+![Routed top level: eight partitions along the north edge, sixteen SRAMs in upright pairs around the keep-out, the spine along the south](doc/ingress_buffer.png)
 
-The picture is the top after detailed placement at four classes (run 007),
-drawn by `make top-readme-image`.
+The picture is the routed top of run 026 without its wires, drawn by
+`make top-readme-image`.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/` (the run table is
-`runs/README.rst`); the partition's are from commit `c2dd263` at five classes,
-where it is routed and signed off at its level. The top reached its clock tree
-and global route (runs 018 to 022, four classes) but is not routed, so its
-timing is at placement with ideal clocks. Figures that involve the SRAM or FIFO macros rest on their
+`runs/README.rst`). The partition's are from its sign-off run of run 026 on commit
+`12fe5ad`; the top's from run 026 on commit `ada0a56`, routed, with its
+timing ECO. Figures that involve the SRAM or FIFO macros rest on their
 typical-only views and are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | 017, bench `+test=workload` |
-| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | 017, bench `+test=workload` |
-| cells lost to bank conflicts or FIFO overflow | 0 | 0 | 017, bench `+test=workload` |
-| calendar grant to cell at the south edge | at most 6 cycles | 6 | 017, bench `+test=workload` |
-| setup, partition, SS, both modes | met | +48.8 ps func, +2,599 ps shift | 017 |
-| setup, top, SS | met | +58 ps at placement; not routed | 014 |
-| hold, partition, FF, both modes | met | +8.7 ps func and shift | 017 |
-| hold, top and flat | met | not run on a routed top | open |
-| SLVT share of cells | at most 25% | 4.8% partition, 7.3% top at placement | 017, 007 |
-| core-clock skew across the hierarchy | at most 100 ps | about 40 ps on the top's first tree, unrouted; 20 ps in the partition | 018, 017 |
-| core-clock insertion, partition flops / top | at most 600 / 350 ps | about 380 to 410 ps / 386 to 453 ps at the top's flops: top over | 019 |
-| MAC-clock insertion and skew | at most 600 ps, 80 ps | 114 ps, 6 ps in the partition | 017 |
-| scheduled clock offsets | within 150 ps, within 15 ps of schedule | none scheduled yet | open |
-| hold-buffer area, partition / top | under 8% / 10% | 1.28% / 4.0% before routing | 017, 018 |
-| static IR drop, partition / top share | 0.5% / 1.5% | 0.45% / not run | 017 |
-| placed cells in total | about 178,000 | 194,272 (8 x 14,993 + 74,328) at `CLASSES` = 5 | 001, 014 |
+| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | 026, bench `+test=workload` |
+| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | 026, bench `+test=workload` |
+| cells lost to bank conflicts or FIFO overflow | 0 | 0 | 026, bench `+test=workload` |
+| calendar grant to cell at the south edge | at most 6 cycles | 6 | 026, bench `+test=workload` |
+| setup, partition, SS, both modes | met | +33.8 ps | 026 |
+| hold, partition, FF, both modes | met | +8.2 ps | 026 |
+| setup and hold, top, SS / FF, both modes (sign-off) | met | met (slack 36 of 36 items) | 026 |
+| setup and hold, flat across the hierarchy, func | met | +4.9 ps setup SS, +4.6 ps hold FF | 026, `flat-timing` |
+| setup and hold, flat across the hierarchy, shift | met | setup met; hold -121.8 ps (a MAC reset port and core-to-MAC paths inside the partitions, on D pins) | 026, `flat-timing` |
+| core-clock insertion, top flops / SRAM clock pins | at most 350 ps | 382 / 406 / 434 ps; SRAMs 320 to 362 ps: over | 026, `clock-tree-flat` |
+| core-clock insertion, partition flops | at most 600 ps | 376 / 391 / 411 ps | 026, `clock-tree-flat` |
+| core-clock skew across the hierarchy | at most 100 ps | 58 ps over 35,402 unscheduled flops | 026, `clock-tree-flat` |
+| unscheduled core flops, aim | about 280 +/- 35 ps | mean 395 ps: not reached | 026, `clock-tree-flat` |
+| scheduled clock offsets (SRAMs, -40 ps) | -30 to -150 ps, within 15 ps of schedule | 12 of 16 within; 4 at -63 to -75 ps | 026, `clock-tree-flat` |
+| MAC-clock insertion and skew | at most 600 ps, 80 ps | 151 to 161 ps, 7 ps | 026, `clock-tree-flat` |
+| hold-buffer area, partition / top, FF | under 8% / 10% | 2.14% / 3.88% | 026, `hold-area` |
+| SLVT share of cells, partition / top | at most 25% | 6.9% / 15.5% | 026, `slvt-share` |
+| scan: chains flushed through the routed netlists | every chain | 6 of 6 in the partition, 60 of 60 at the top | 026, `scan-shift-routed` |
+| four-state reset, control outputs known | every cycle | 400 of 400 cycles | 026, `reset-xcheck` |
+| static IR drop, partition / top share | 0.5% / 1.5% | 0.44% / 1.74% by the flow's estimate (sign-off's figure still running) | 026 |
+| routing violations, partition / top | 0 | 0 / 24 | 026 |
+| slew limits, top | met | 24 pins over on the scan enable and test mode nets (0.42 ns against 0.32 ns) | 026 |
+| placed cells in total | about 178,000 | 208,247 in the flat load (8 x 16,006 + 80,159, taps and fill out) | 026 |
+| mutants, top / partition | bars of the limits | 30 of 30 and 17 of 20 / 93.3% and 90% | 026 |
+| line and branch coverage, both levels | at least 90% | 99.2% / 98.9% at the partition; passed at the top | 026 |
 
 ## What is closed and what is open
 
-Closed for the trial netlist: the specification (`doc/specification.rst`), the
-interface note (`doc/interface.rst`), the review table (`doc/design_review.rst`),
-the reference model with its tests, the full RTL of both levels, the top-level
-bench (twelve runs, all passing on the RTL), constraints for both modes, and the
-flow of both levels through detailed placement with the core clock met at
-placement at both levels. The partition has been taken through clock tree,
-routing, GDS and views, and gives SIGNOFF PASS at its own level (run 017). The
-top's mutant check catches 30 of 30 over all modules and 17 of 20 in control
-logic (run 016).
+Closed:
 
-Open, listed in `signoff/pending` or in `runs/`:
+- the specification (`doc/specification.rst`), the interface note
+  (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the clock
+  schedule (`doc/clock_schedule.rst`);
+- the reference model with its tests, the RTL of both levels and the top-level
+  bench: twelve runs, all passing, with the required throughput figures;
+- the partition, from RTL to GDS, abstract and Liberty views at SS, TT and FF
+  (each written in a session of its own): **SIGNOFF PASS** at its level (run 026),
+  figures recorded in `runs/signoff.csv`;
+- the top, from RTL to GDS with its eight partitions and sixteen SRAMs: its
+  sign-off run passes lock, design, bench, mutants, coverage, equivalence, RTL,
+  structure, crossings, placement, grid, LVS, parasitics, corners, macros and
+  slack (setup and hold in both modes at SS, TT and FF);
+- the project's own checks on the routed layouts: SLVT share, hold-buffer area,
+  scan shift through every chain of both levels, the four-state reset check, the
+  floorplan rules, MAC-clock insertion and skew, core-clock skew across the
+  hierarchy and the partition's insertion.
 
-- the top's routing, GDS and sign-off run: its global route overflows above the
-  keep-out, where the write lanes pull every partition's head data west (runs
-  018 and 020), and its clock tree puts the top's flops at about 410 to 450 ps
-  against the 350 ps limit (run 019);
-- with them, flat timing, skew across the hierarchy, scheduled offsets, the top's
-  hold-buffer area (4.0% after its first hold repair, run 018) and its IR drop;
-  the flat checks exist (`make flat-timing clock-tree-flat`) and fail on the
-  unrouted top;
-- the placed cell count moves with the top's floorplan (run 001).
+Open, each in `signoff/pending` with its figure:
 
-The design is not signed off. The RTL is not frozen.
+- `ingress_buffer:electrical`: 24 pins of the scan enable and test mode nets
+  over the 0.32 ns slew limit (0.42 ns at SS). Timing holds those nets constant
+  in both modes, so the repairs did not see them; the finishing stage now
+  repairs them with the case analysis lifted. On an ECO of the same layout with
+  that step (run 027), the partial sign-off run gave no result yet (it was still running when this was written).
+- `ingress_buffer:drc` (26 markers) and 24 routing violations: three south-edge
+  pins of each partition, where the partition's own M5 shapes at its boundary
+  lie within the spacing rules of the pin; rerouting the nets did not clear
+  them. The abstract, or the partition's pin placement, has to keep those shapes
+  away from the pins.
+- `clock-tree-routed`, `clock-tree-flat`: the top's flops come 382 to 434 ps
+  after the clock pin and the SRAM clock pins up to 362 ps, against 350 ps; the
+  aim of 280 ps is not reached either. The tree builder balances the top's flops
+  to the partitions' flops, which it reaches through ten levels of two- and
+  three-way branches; taking the partitions off its tree put the top's flops at
+  287 to 320 ps, but the partitions' pins could then be reached only 150 ps after
+  them (run 025). Four SRAMs of the east pairs land 23 to 35 ps earlier than
+  their scheduled -40 ps after routing.
+- `flat-timing`: hold in shift mode at FF, -121.8 ps on D pins inside the
+  partitions between the core and MAC domains and from a MAC reset port, because
+  scan_clk reaches the MAC clock muxes about 140 ps after the core clock mux
+  through repeaters that repair put on it as data. The scan chains themselves
+  meet hold.
+- the whole sign-off run of the top had not finished when this was written: routing, IR drop, clocks, levels, power,
+  SDC, constraints, exceptions and the record were still running (run 026).
+- the top's IR drop: the flow's estimate is 1.74% (VDD) and 1.65% (VSS) against
+  the top's share of 1.5%, an estimate on typical-only SRAM views.
+
+The design is not signed off at the top. The RTL is frozen at commit `12fe5ad`
+(lane chains of at most five segments): no open item calls for an RTL change;
+the open items are in the top's clock tree, its routing at the partition pins,
+its supply grid and a scan-clock path, all in the flow.
 
 ## Using the repository
 
 The sign-off command `signoff` is required: it is the project's sign-off, and
 only its SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator
 and the equivalence checker are the team's tools, described in
-[tools/README.rst](tools/README.rst). OpenROAD draws the pictures, Verilator and
-Yosys serve the sign-off command, and Python 3.11 with pytest runs the model's
-tests.
+[tools/README.rst](tools/README.rst). OpenROAD draws the pictures, KLayout merges
+the GDS, Verilator and Yosys serve the sign-off command, and Python 3.11 with
+pytest runs the model's tests.
 
 The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
 It runs the model's tests, the lock, design, bench and mutant checks of the top,
-the partition's flow through global placement with its placement, floorplan and
-scan checks, equivalence of that netlist to the RTL, early sign-off of both
-levels, and the project's own checks on their bad inputs.
+line and branch coverage of both levels, the partition's flow through global
+placement with its placement, floorplan and scan checks, equivalence of that
+netlist to the RTL, early sign-off of both levels, and the project's own checks
+on their bad inputs.
 
-Other targets: `make port-place`, `make top-place` (each level to detailed
-placement), `make port-route port-gds port-views port-signoff` (the partition to
-GDS, views and its sign-off), `make top-cts top-route` (the top's clock tree and
-routing), `make checks` (the project's own checks), `make model-test`,
-`make bench`.
-Builds go to `build/`.
+`make signoff` builds both levels from the RTL to GDS and views, runs the
+sign-off command on each (the partition first), then the project's own checks on
+the routed layouts (`make checks-routed`, described in
+[tests/README.rst](tests/README.rst)), which write their misses into
+`signoff/pending`. On eight cores it takes about an hour and a half: the
+partition's flow about five minutes, the top's about 25, the top's sign-off run
+about 50. Other targets: `make port-place`, `make top-place` (each level to
+detailed placement), `make port-gds port-views port-signoff`, `make top-gds
+top-signoff`, `make checks`, `make model-test`, `make bench`. Builds go to
+`build/`.
 
 ## Contents
 
 | folder | what |
 |---|---|
-| `doc/` | specification, interface note, design review table |
+| `doc/` | specification, interface note, design review table, clock schedule |
 | `model/` | Python reference model and its tests |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | top-level bench, macro models and kit cell models for simulation |
