@@ -14,7 +14,9 @@ KLAYOUT ?= klayout
 port-%: export FLOW_SETTINGS := flow/ingress_port.tcl
 port-%: export FLOW_BUILD := $(PORT_BUILD)
 
-stage_key = sha256sum $(1) | sha256sum | cut -c1-64
+# The key hashes the inputs' contents in order, not their paths, so that a
+# build folder other than build/ reuses what its own stages made.
+stage_key = sha256sum $(1) | cut -d' ' -f1 | sha256sum | cut -c1-64
 
 # $(1) stage name, $(2) input files, $(3) output file, $(4) command
 define keyed_stage
