@@ -36,4 +36,5 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 025  ingress_buffer detailed route 5        -129.9    n/a      -9.5     0.7%     18746 n/a       partition abstract blocks its own pins
 026  ingress_port   sign-off       5        +33.8     0        +8.2     0        0     2,286     SIGNOFF PASS, figures recorded
 026  ingress_buffer sign-off       5        +9.0      0        +4.6     0.6%     24    n/a       routed to GDS; slews, DRC at pins, clocks open
+027  ingress_buffer sign-off       5        +8.0      0        +3.3     n/a      24    n/a       scan enable slews repaired; 4 data pins over
 ==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================

@@ -77,7 +77,9 @@ Open, each in `signoff/pending` with its figure:
   over the 0.32 ns slew limit (0.42 ns at SS). Timing holds those nets constant
   in both modes, so the repairs did not see them; the finishing stage now
   repairs them with the case analysis lifted. On an ECO of the same layout with
-  that step (run 027), the partial sign-off run gave no result yet (it was still running when this was written).
+  that step (run 027), a partial sign-off run passed slack (36 of 36) and left
+  4 pins of data nets over the limit at SS (worst 0.38 ns), which the timing
+  ECO's rounds left.
 - `ingress_buffer:drc` (26 markers) and 24 routing violations: three south-edge
   pins of each partition, where the partition's own M5 shapes at its boundary
   lie within the spacing rules of the pin; rerouting the nets did not clear
