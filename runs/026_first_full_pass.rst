@@ -77,14 +77,16 @@ Top sign-off
 ------------
 
 ``signoff run signoff/ingress_buffer.toml -D build=<the ECO's folder> -j 6``, on
-the routed, ECO'd top with the partition of this run. Reported so far:
+the routed, ECO'd top with the partition of this run, 2 h 33 min:
+**SIGNOFF FAIL**, 24 checks passed.
 
 .. code-block:: text
 
-   PASS  lock, size, structure, design, bench, equiv, coverage, rtl, gatesim,
-         mutants, grid, lvs (7 of 7), placement, parasitics, slack (36 of 36),
-         corners, macros, crossings (9 of 9)
-   N/A   frozen, rebuilt, antenna
+   PASS  lock, size, structure, design, bench (25), equiv, coverage, rtl,
+         gatesim (24), mutants, grid, lvs (7), placement, parasitics,
+         slack (36 of 36), corners, macros, crossings (9), exceptions,
+         clocks (13), constrained, sdc (32), power (13), goals (4)
+   N/A   frozen, rebuilt, antenna, faults
    FAIL  electrical   7 of 13 items passed
          fail slew/func/SS: 24 pins over; worst u_core_clock_mux.u_mode_inv/A
          0.4166 ns (at most 0.32), u_write_lanes.g_lane[1].data_q[148]$_DFF_P_/SE
@@ -94,13 +96,33 @@ the routed, ECO'd top with the partition of this run. Reported so far:
          (273.34, 160.17) ... and 9 more
          fail rule/V5.S.1-2-3: 14 of 'Min. spacing between V5 : 33nm' at
          (275.22, 160.17) ... and 11 more
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 2.1723 % (at most 1.5), 15.2 mV at u_port_3 (210.024, 192.847)
+         fail drop/VSS: 2.9907 % (at most 1.5), 20.9 mV at u_port_0 (30.024, 192.983)
+   FAIL  routing      5 of 7 items passed
+         fail rules/Lef58EolKeepOut/M5: 1024 ... _09384_ and inst:u_port_4 at
+         263.952 160.194 um ... and 1021 more
+         fail rules/Short/M6: 24 ... _09394_ and inst:u_port_4 at 275.208
+         160.144 um ... and 21 more
+   FAIL  levels       0 of 1 items passed
+         fail ingress_port: build/signoff/ingress_port/report.json says PASS, but
+         changed since: rtl/top_write_lanes.sv
+   ERROR record       runs/signoff.csv has no row for ingress_buffer
 
-@REST@
+   figures: synth_cells=38668 die_area_um2=1.152e+05 cell_area_um2=11015
+   wire_length_um=1.8236e+06 power_mw=257 setup_slack_ns=0.010764
+   hold_slack_ns=0.003474 timed_endpoints=46374 exceptions=22
 
 The slew misses lie on the scan enable and test mode nets, which timing holds
 constant in both modes; the repairs of the flow did not see them. The DRC
-markers are the 24 routing violations at three south-edge pins of each
-partition.
+markers and the routing rule markers lie at the partitions' south-edge pins:
+the router counted 24 violations there, the sign-off's rule check also counts
+1,024 end-of-line keep-out markers on M5 against the M5 shapes that the
+abstract keeps within 0.5 um of the partition's boundary. The IR drop is worst
+inside the partitions' footprint. The partition's report predated a change of
+its bench files (``rtl/top_write_lanes.sv``), so ``levels`` could not take it;
+the partition's sign-off was run again after this run. Power at TT for the
+workload is 257 mW (the SRAMs at 3.5 mW each by the limits, an estimate).
 
 Own checks on the routed layouts
 --------------------------------

@@ -43,8 +43,8 @@ typical-only views and are estimates.
 | SLVT share of cells, partition / top | at most 25% | 6.9% / 15.5% | 026, `slvt-share` |
 | scan: chains flushed through the routed netlists | every chain | 6 of 6 in the partition, 60 of 60 at the top | 026, `scan-shift-routed` |
 | four-state reset, control outputs known | every cycle | 400 of 400 cycles | 026, `reset-xcheck` |
-| static IR drop, partition / top share | 0.5% / 1.5% | 0.44% / 1.74% by the flow's estimate (sign-off's figure still running) | 026 |
-| routing violations, partition / top | 0 | 0 / 24 | 026 |
+| static IR drop, partition / top share | 0.5% / 1.5% | 0.44% / 2.17% VDD, 2.99% VSS: over | 026 |
+| routing violations, partition / top | 0 | 0 / 24 by the router, 1,048 by the sign-off's rule check | 026 |
 | slew limits, top | met | 24 pins over on the scan enable and test mode nets (0.42 ns against 0.32 ns) | 026 |
 | placed cells in total | about 178,000 | 208,247 in the flat load (8 x 16,006 + 80,159, taps and fill out) | 026 |
 | mutants, top / partition | bars of the limits | 30 of 30 and 17 of 20 / 93.3% and 90% | 026 |
@@ -63,9 +63,11 @@ Closed:
   (each written in a session of its own): **SIGNOFF PASS** at its level (run 026),
   figures recorded in `runs/signoff.csv`;
 - the top, from RTL to GDS with its eight partitions and sixteen SRAMs: its
-  sign-off run passes lock, design, bench, mutants, coverage, equivalence, RTL,
-  structure, crossings, placement, grid, LVS, parasitics, corners, macros and
-  slack (setup and hold in both modes at SS, TT and FF);
+  sign-off run (run 026) passes 24 checks: lock, size, structure, design, bench,
+  equivalence, coverage, RTL, gate-level simulation, mutants, grid, LVS,
+  placement, parasitics, slack (setup and hold in both modes at SS, TT and FF),
+  corners, macros, crossings, exceptions, clocks, constraints, SDC, power and
+  goals; it fails electrical, DRC, IR drop, routing, levels and record;
 - the project's own checks on the routed layouts: SLVT share, hold-buffer area,
   scan shift through every chain of both levels, the four-state reset check, the
   floorplan rules, MAC-clock insertion and skew, core-clock skew across the
@@ -98,10 +100,19 @@ Open, each in `signoff/pending` with its figure:
   scan_clk reaches the MAC clock muxes about 140 ps after the core clock mux
   through repeaters that repair put on it as data. The scan chains themselves
   meet hold.
-- the whole sign-off run of the top had not finished when this was written: routing, IR drop, clocks, levels, power,
-  SDC, constraints, exceptions and the record were still running (run 026).
-- the top's IR drop: the flow's estimate is 1.74% (VDD) and 1.65% (VSS) against
-  the top's share of 1.5%, an estimate on typical-only SRAM views.
+- `ingress_buffer:routing`: the sign-off's rule check finds 1,024 end-of-line
+  keep-out markers on M5 and 24 M6 shorts at the partitions' south-edge pins,
+  between the top's wires and the M5 shapes that the abstract keeps within
+  0.5 um of the partition's boundary; the router counted only the 24.
+- `ingress_buffer:levels`: the partition's sign-off report predated a change of
+  one of its bench files (the lane RTL), so the top's run could not take it; the
+  partition's sign-off is being run again. `ingress_buffer:record`: the top's
+  figures are not recorded while it is not signed off.
+- `ingress_buffer:ir`: the top's static drop is 2.17% (VDD) and 2.99% (VSS)
+  against its share of 1.5%, worst inside the partitions' footprint (15 to 21 mV
+  at u_port_3 and u_port_0), where the supply comes from the M8/M9 mesh through
+  stacks onto the partitions' M6 straps; the grid there has not been reworked. Figures with the SRAMs and FIFO
+  macros rest on their typical-only views and are estimates.
 
 The design is not signed off at the top. The RTL is frozen at commit `12fe5ad`
 (lane chains of at most five segments): no open item calls for an RTL change;
