@@ -62,6 +62,11 @@ timing ECO (repair_routed_timing, 3 rounds)  round 2 kept: setup +9.0 ps, hold +
 IR estimate of the flow, VDD / VSS           1.74% / 1.65% (top share 1.5%)
 ============================================ ============================================
 
+A route before this one, with the abstract keeping the edge on every layer
+(lane chains of five segments, same floorplan), came out routed and extracted
+at setup +17.8 ps and hold +5.6 ps without a timing ECO, with 48 violations at
+the partition pins; commit 3ff85c2 quotes those figures.
+
 The repair of setup on global routes was left out: with ``-few_cells`` it took
 16 minutes and left the worst slack where it was (-162.4 ps). The routed and
 extracted timing came out some 100 ps better than the global-route estimate.
