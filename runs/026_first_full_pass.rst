@@ -126,7 +126,8 @@ the router counted 24 violations there, the sign-off's rule check also counts
 abstract keeps within 0.5 um of the partition's boundary. The IR drop is worst
 inside the partitions' footprint. The partition's report predated a change of
 its bench files (``rtl/top_write_lanes.sv``), so ``levels`` could not take it;
-the partition's sign-off was run again after this run. Power at TT for the
+the partition's sign-off was run again after this run, on the same layout and
+the current RTL: SIGNOFF PASS, 28 checks passed, the recorded figures matched. Power at TT for the
 workload is 257 mW (the SRAMs at 3.5 mW each by the limits, an estimate).
 
 Own checks on the routed layouts

@@ -104,10 +104,11 @@ Open, each in `signoff/pending` with its figure:
   keep-out markers on M5 and 24 M6 shorts at the partitions' south-edge pins,
   between the top's wires and the M5 shapes that the abstract keeps within
   0.5 um of the partition's boundary; the router counted only the 24.
-- `ingress_buffer:levels`: the partition's sign-off report predated a change of
-  one of its bench files (the lane RTL), so the top's run could not take it; the
-  partition's sign-off is being run again. `ingress_buffer:record`: the top's
-  figures are not recorded while it is not signed off.
+- `ingress_buffer:levels` failed in run 026 because the partition's sign-off
+  report predated a change of one of its bench files (the lane RTL); the
+  partition's sign-off was run again afterwards on the same layout (SIGNOFF PASS,
+  28 checks), so the top's next run can take it. `ingress_buffer:record`: the
+  top's figures are not recorded while it is not signed off.
 - `ingress_buffer:ir`: the top's static drop is 2.17% (VDD) and 2.99% (VSS)
   against its share of 1.5%, worst inside the partitions' footprint (15 to 21 mV
   at u_port_3 and u_port_0), where the supply comes from the M8/M9 mesh through
