@@ -7,6 +7,7 @@ SHELL := /bin/bash
 BUILD   ?= build
 THREADS ?= 4
 PYTHON  ?= python3
+export PYTHON
 
 include tools/tools.mk
 include flow/flow.mk

@@ -96,7 +96,7 @@ port-gds: port-route
 # Each timing view is written in a session of its own, with one corner loaded.
 PORT_VIEWS := $(PORT_BUILD)/views
 port_views_inputs = $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef $(PORT_KIT) $(PORT_SDC) \
-  constraints/ingress_port.views.sdc flow/views.tcl
+  constraints/ingress_port.views.sdc flow/views.tcl scripts/abstract_pins.py
 port_views_command = mkdir -p $(PORT_VIEWS) \
   && VIEW=abstract $(call layout_stage,flow/views.tcl,$(PORT_VIEWS)/abstract.log) \
   && VIEW=slow $(call layout_stage,flow/views.tcl,$(PORT_VIEWS)/slow.log) \

@@ -19,9 +19,11 @@ set macro_halo 1.0
 
 # PINS
 set pin_layer M5
-# Layers that the abstract blocks over the whole die; the others keep their
-# shapes within 0.5 um of the boundary.
+# Layers that the abstract blocks over the whole die. The pin layer keeps its
+# shapes in the pin strips, which the layers beside it leave free.
 set abstract_blocked_layers {M1 M2 M3 M4 M6}
+set pin_strip_depth 0.5
+set pin_strip_layers {M4 M6}
 set pin_strap_clearance 0.3
 set north_pins {mac_rx_clk mac_rx_rst_n mac_rx_valid mac_rx_sop mac_rx_eop mac_rx_empty* mac_rx_err mac_rx_data* pfc_xoff*}
 set south_pins {core_clk core_rst_n wr_* rd_* reg_* port_index* scan_en test_mode scan_in* scan_out*}

@@ -89,6 +89,20 @@ set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
 place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 1.0 {*}$strap_exclusions
 
+# PIN STRIPS
+# The layers beside the pin layer stay out of a strip along the north and south
+# edges, so that the pins are reached on M5 only and nothing but the pins and
+# their own wires lies there. With M4 and M6 jogs at the pins, the top's wires
+# met the partition's at its south edge: 1,024 end-of-line and 24 short
+# markers, and 26 spacing errors in the merged layout (run 026).
+set tech [ord::get_db_tech]
+set strip [expr {round($pin_strip_depth * $dbu)}]
+foreach layer $pin_strip_layers {
+  set tech_layer [$tech findLayer $layer]
+  odb::dbObstruction_create $block $tech_layer [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $strip}]
+  odb::dbObstruction_create $block $tech_layer [$die xMin] [expr {[$die yMax] - $strip}] [$die xMax] [$die yMax]
+}
+
 # SAVE
 write_db $build_dir/1_floorplan.odb
 write_def $build_dir/1_floorplan.def

@@ -6,51 +6,17 @@ set views_dir $build_dir/views
 
 if {$view eq "abstract"} {
   # ABSTRACT
-  # Every routed layer is blocked over the die but for its shapes within
-  # half a micron of the boundary, which stay as drawn, and the pins stay on
-  # the layers that they were placed on (signals on M5, supplies on M6).
-  # Blocked up to the boundary and 23 nm beyond, the south-edge pins lay under
-  # the obstruction, and the top's router reached them with M6 patches inside
-  # the partition: 16,000 of its 18,746 violations (run 025).
+  # Every routed layer is blocked over the die, the pin layer but for its pin
+  # strips, where the pins keep their own wires and any other shape stays an
+  # obstruction. Blocked up to the boundary, the south-edge pins lay under the
+  # obstruction and the top's router reached them with M6 patches inside the
+  # partition (run 025). With the shapes near the boundary bloated by a pitch,
+  # each pin lay under an obstruction that merged it with its neighbours and
+  # its own wire (run 026).
   read_db $build_dir/final.odb
-  write_abstract_lef -bloat_factor 1 -edge_detail 0.5 $views_dir/$design.lef
-  # Only the signal pins' layer keeps its edge. Every other layer is blocked
-  # over the whole die: with the edge open on M6, the top's router laid M6
-  # inside the partition beside the end of one of its M6 wires, six
-  # violations a partition that rerouting did not clear (run 026).
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
-  set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
-  set file [open $views_dir/$design.lef]
-  set lines [split [read $file] "\n"]
-  close $file
-  set kept {}
-  set in_obs 0
-  set layer ""
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obs 1
-      lappend kept $line
-      foreach blocked $abstract_blocked_layers {
-        lappend kept "    LAYER $blocked ;" [format "     RECT  0 0 %g %g ;" $width $height]
-      }
-      continue
-    }
-    if {$in_obs && [regexp {^\s*END\s*$} $line]} {
-      set in_obs 0
-    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-      if {$layer in $abstract_blocked_layers} {
-        continue
-      }
-    } elseif {$in_obs && $layer in $abstract_blocked_layers} {
-      continue
-    }
-    lappend kept $line
-  }
-  set file [open $views_dir/$design.lef w]
-  puts -nonewline $file [join $kept "\n"]
-  close $file
+  write_abstract_lef -bloat_factor 0 -edge_detail $pin_strip_depth $views_dir/$design.raw.lef
+  exec $::env(PYTHON) scripts/abstract_pins.py $views_dir/$design.raw.lef $views_dir/$design.lef \
+    --pin-layer $pin_layer --blocked {*}$abstract_blocked_layers --strip $pin_strip_depth >@ stdout
 } else {
   # TIMING VIEW
   # One corner a session, so that every view keeps its own clock-to-output.
