@@ -4,13 +4,14 @@ import argparse
 import re
 
 # BUMP PLAN
-# Each rail has a bump every 50 um in both directions, and the two rails are
-# offset by half a pitch. A bump is a 16 um pad, so it feeds every strap of its
-# rail that it covers, at three points along the strap.
+# Each rail has a bump every 50 um in both directions, the two rails are
+# offset by half a pitch, and both arrays are centred on the die. A bump is a
+# 16 um pad, so it feeds every strap of its rail that lies under it, at points
+# 2 um apart along the strap.
 BUMP_PITCH = 50.0
 PAD_WIDTH = 16.0
-FIRST_BUMP = {"VDD": (25.0, 20.0), "VSS": (50.0, 45.0)}
-POINT_OFFSETS = (-6.0, 0.0, 6.0)
+FIRST_BUMP = {"VDD": (15.0, 20.0), "VSS": (40.0, 45.0)}
+POINT_OFFSETS = (-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0)
 
 
 def read_straps(def_file, layer, min_width):
@@ -38,7 +39,8 @@ def read_straps(def_file, layer, min_width):
                 if match and net in straps:
                     width, x0, y0, x1, y1 = match.groups()
                     if x1 in ("*", x0) and int(width) / units >= min_width:
-                        straps[net].append((int(x0) / units, int(y0) / units, int(y1) / units))
+                        straps[net].append((int(x0) / units, int(y0) / units, int(y1) / units,
+                                            int(width) / units))
     return straps
 
 
@@ -74,8 +76,8 @@ def main():
         while bump_y < args.height:
             bump_x = first_x
             while bump_x < args.width:
-                for x, y0, y1 in straps[net]:
-                    if abs(x - bump_x) > PAD_WIDTH / 2:
+                for x, y0, y1, width in straps[net]:
+                    if abs(x - bump_x) + width / 2 > PAD_WIDTH / 2:
                         continue
                     for offset in POINT_OFFSETS:
                         y = bump_y + offset

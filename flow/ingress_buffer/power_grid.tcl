@@ -10,8 +10,20 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -pitch 12.0 -offset 2.0
+
+# M9 straps are kept a wide-metal spacing apart at half the M8 pitch, so that
+# a bump pad covers two or three straps of its net. A partition's drop is set
+# by how far its M6 pins carry current to the nearest stack, so each
+# partition's centre lies midway between a VDD and a VSS strap; the partition
+# pitch is a whole number of strap pitches.
+set port [$block findInst u_port_0]
+set port_box [$port getBBox]
+set port_centre [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set m9_offset [expr {fmod($port_centre - $m9_strap_pitch / 4.0 - $core_left + 10 * $m9_strap_pitch, $m9_strap_pitch)}]
+add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_offset \
+  -spacing [expr {$m9_strap_pitch / 2.0 - $m9_strap_width}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # Cut pitches keep the stacked V6 cuts and the M8 to M9 cuts apart by the

@@ -80,6 +80,12 @@ set read_merges {
 # TAPS
 set tap_distance 25
 
+# POWER GRID
+# The deck allows M8 and M9 up to 2 um wide, and wide shapes 1 um apart.
+set m8_strap_width 1.8
+set m9_strap_width 1.8
+set m9_strap_pitch 6.0
+
 # SCAN
 # The partitions own chains 0 to 47. The top's core registers fill chains 48 to
 # 58 and its APB registers chain 59.
