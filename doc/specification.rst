@@ -264,6 +264,16 @@ A clock mux behind the ``clock_mux`` wrapper sits at the top beside each clock p
 selects ``scan_clk`` while ``test_mode`` is high. In ``shift`` both partition clock ports
 carry ``scan_clk``.
 
+In ``shift`` the core tree carries ``scan_clk`` from the core clock mux, and the other
+muxes pass it straight to their partition or to the APB tree. The scan clock therefore
+reaches the muxes' test inputs by two trunks of repeaters from the ``scan_clk`` pin, one
+along the west and south edges to the core clock mux and one along the north edge to the
+MAC and APB clock muxes. Each mux on the north trunk is padded with delay buffers so that
+a partition's MAC clock pin sees ``scan_clk`` up to 10 ps before its core clock pin, and
+the APB flops see it with the top's core flops. The padding is set after the clock tree
+and trimmed again on the routed top, where routing made the MAC feeds later. Shift timing
+between the clock domains is then that of a single balanced tree.
+
 The port budgets follow from the clocks:
 
 =================== ================= =================================================
@@ -368,8 +378,10 @@ M1 to M6.
 * Partitions. Eight in a row along the north edge, in MAC order from west to east, each
   about 54 x 100 um with 6 um channels (8 x 54 + 7 x 6 = 474 um). The MAC pins and
   ``pfc_xoff`` are on each partition's north edge. ``wr_*``, ``rd_*`` and ``reg_*`` are on
-  its south edge on M5. The three FIFO macros sit between the MAC-side and core-side
-  logic. P4 and P5 lie above the keep-out and reach the spine over it on M7. The row
+  its south edge on M5. Along both pin edges a strip 0.5 um deep is kept free of M4 and
+  M6, so that the pins are reached on M5 alone, and the abstract shows the top only the
+  pins and their own wires there. The three FIFO macros sit between the MAC-side and
+  core-side logic. P4 and P5 lie above the keep-out and reach the spine over it on M7. The row
   stands 22 um above the keep-out, so that the south-edge pins fan out and climb to M7
   in the band between, and the 5 um gap between group 2's lower pair and the keep-out
   is closed like the keep-out.
@@ -396,6 +408,15 @@ Power
 A partition's grid has M1/M2 rails, M5/M6 straps and pins on M6. The top has rails and
 straps in its own areas, cut at the keep-out, and an M8/M9 mesh that feeds the partition
 pins and the macros' M4 pins through via stacks. Feed points are modelled as bumps on M9.
+
+* M8 straps are 1.8 um wide, one of each net every 12 um, so that the stacks down to the
+  top's M5 straps stay as few as the M6 and M7 wires allow.
+* M9 straps are 1.8 um wide, one of each net every 6 um, 1.2 um apart. Each partition's
+  centre lies midway between a VDD and a VSS strap, since the drop at a partition is
+  set by how far its M6 pins carry current to the nearest stack.
+* Bumps of each net stand 50 um apart in both directions, the two nets offset by half a
+  pitch and both arrays centred on the die. A bump is a 16 um pad that feeds the M9
+  straps of its net lying under it.
 
 The 2% static drop limit is shared out because the drops of the two levels add. The
 partition's own grid takes 0.5% and the top's grid with its mesh takes 1.5%. For IR

@@ -69,6 +69,30 @@ dict for {mux cells} $muxes {
 detailed_placement
 estimate_parasitics -placement
 
+# Removes the buffers that drove only a net which has lost its loads, back
+# toward the source.
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    puts "removed [$driver getName], which drove only [$net getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # PACKET BUFFER CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own, balanced apart
 # from the registers. Their clock pins are taken off here and hung on the
@@ -81,6 +105,30 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm clk]
   lappend sram_clocks $iterm
   $iterm disconnect
+}
+
+# SCAN CLOCK
+# In shift, scan_clk reaches the top's core flops and a partition's core clock
+# pin through the core clock mux and the core tree, and a partition's MAC
+# clock pin through its MAC clock mux. Left to the builder, scan_clk came from
+# the west edge to the core mux through weak repair buffers in 450 ps, and the
+# MAC muxes were balanced against the top's flops instead of the partitions'
+# pins, so the MAC flops were clocked 140 ps after the core flops and flat
+# hold between them failed by 122 ps (run 026). The test inputs of all clock
+# muxes are therefore taken off scan_clk here and fed after the tree: the core
+# mux by a trunk of repeaters along the west and south edges, the others by a
+# trunk along the north edge, each padded to its arrival in shift.
+set test_inputs {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(\w+)_clock_mux\.u_test_nand$} [$inst getName] -> clock]} {
+    lappend test_inputs [list $clock [$inst findITerm A]]
+  }
+}
+foreach entry $test_inputs {
+  set iterm [lindex $entry 1]
+  set net [$iterm getNet]
+  $iterm disconnect
+  remove_unloaded_buffers $net
 }
 
 # PARTITION CLOCK PINS
@@ -179,6 +227,7 @@ proc feed_on_schedule {iterms pin_name target buffer_cell prefix} {
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found x y
     set best ""
+    set earliest ""
     foreach reach $::clock_feed_reaches {
       if {$best ne ""} {
         break
@@ -195,6 +244,9 @@ proc feed_on_schedule {iterms pin_name target buffer_cell prefix} {
         continue
       }
       set estimate [expr {$arrival + $::clock_feed_delay + $distance * $::clock_feed_wire_delay}]
+      if {$earliest eq "" || $estimate < $earliest} {
+        set earliest $estimate
+      }
       if {$estimate > $target - $::clock_feed_early} {
         continue
       }
@@ -209,7 +261,8 @@ proc feed_on_schedule {iterms pin_name target buffer_cell prefix} {
     }
     set pin "[[$iterm getInst] getName]/$pin_name"
     if {$best eq ""} {
-      error "no core clock net within [lindex $::clock_feed_reaches end] um of $pin early enough"
+      error [format "no core clock net within %.0f um of %s early enough for %.1f ps (earliest %s ps)" \
+        [lindex $::clock_feed_reaches end] $pin $target $earliest]
     }
     $iterm connect $best
     lassign [$best_driver getAvgXY] found driver_x driver_y
@@ -376,6 +429,154 @@ foreach pin [feed_on_schedule $sram_clocks clk $sram_target $sram_clock_buffer s
 foreach iterm $port_clocks {
   set pin "[[$iterm getInst] getName]/core_clk"
   puts [format "%s at %.1f ps" $pin [clock_arrival [get_pins $pin] slow]]
+}
+
+# Builds a chain of repeaters from a net along a path of points (um), the
+# first at the start and at most span um apart. Returns each repeater's x and
+# the net that it drives.
+proc build_trunk {source points span prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] ax ay
+    lassign [lindex $points $i] bx by
+    set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+  }
+  set count [expr {int(ceil($length / $span)) + 1}]
+  set trunk {}
+  set feed $source
+  for {set k 0} {$k < $count} {incr k} {
+    set along [expr {$length * $k / ($count - 1)}]
+    set walked 0.0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] ax ay
+      lassign [lindex $points $i] bx by
+      set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+      if {$walked + $step >= $along - 1e-6} {
+        set f [expr {$step > 0 ? ($along - $walked) / $step : 0}]
+        set x [expr {$ax + ($bx - $ax) * $f}]
+        set y [expr {$ay + ($by - $ay) * $f}]
+        break
+      }
+      set walked [expr {$walked + $step}]
+    }
+    set net [odb::dbNet_create $block clknet_${prefix}_$k]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::port_feed_buffer] clkbuf_${prefix}_$k]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
+    lappend trunk [list $x $net]
+    set feed $net
+  }
+  puts [format "%s: %d repeaters over %.0f um" $prefix $count $length]
+  return $trunk
+}
+
+# Mean arrival in shift over a sample of a functional clock's registers
+proc shift_mean {clock} {
+  set_mode func
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  set_mode shift
+  set arrivals {}
+  set index 0
+  foreach pin $pins {
+    if {[incr index] % $::scan_sample == 0} {
+      set arrival [clock_arrival $pin shift_slow]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  set_mode func
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+set scan_bterm [$block findBTerm scan_clk]
+set core_test_input [dict get [concat {*}$test_inputs] core]
+lassign [own_xy $core_test_input] core_mux_x core_mux_y
+set scan_box [lindex [[lindex [$scan_bterm getBPins] 0] getBoxes] 0]
+set scan_x [expr {double([$scan_box xMax]) / $dbu + $scan_trunk_inset}]
+set scan_y [expr {double([$scan_box yMin] + [$scan_box yMax]) / 2 / $dbu}]
+
+# Core mux, unpadded
+set south [build_trunk [$scan_bterm getNet] [list [list $scan_x $scan_y] [list $scan_x $scan_south_y] \
+  [list $core_mux_x $scan_south_y] [list $core_mux_x $core_mux_y]] $scan_trunk_span scan_south]
+$core_test_input connect [lindex $south end 1]
+
+# Other muxes, each through a buffer of its own from the last repeater west
+# of it, behind which delay buffers go until its target is met: a partition's
+# MAC pin scan_mac_lead ps before its core pin, the APB flops' mean at the
+# mean of the top's core flops. Each round adds as many as the gap takes at
+# scan_delay_step ps each.
+set north [build_trunk [$scan_bterm getNet] [list [list $scan_x $scan_y] [list $scan_x $scan_north_y] \
+  [list $scan_north_end $scan_north_y]] $scan_trunk_span scan_north]
+set feeds {}
+foreach entry $test_inputs {
+  lassign $entry clock iterm
+  if {$clock eq "core"} {
+    continue
+  }
+  lassign [own_xy $iterm] x y
+  set source [lindex $north 0 1]
+  foreach stop $north {
+    if {[lindex $stop 0] <= $x} {
+      set source [lindex $stop 1]
+    }
+  }
+  $iterm connect $source
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins u_${clock}_clock_mux.u_test_nand/A] \
+    -location [list $x $y] -buffer_name clkbuf_$clock -net_name clknet_$clock
+  lappend feeds [list $clock [[$iterm getNet] getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Reached and wanted arrival in shift of a fed mux
+proc scan_feed_arrivals {clock} {
+  if {[regexp {^mac(\d+)$} $clock -> index]} {
+    set reached [clock_arrival [get_pins u_port_$index/mac_rx_clk] shift_slow]
+    set wanted [expr {[clock_arrival [get_pins u_port_$index/core_clk] shift_slow] - $::scan_mac_lead}]
+  } else {
+    set reached [shift_mean ${clock}_clk]
+    set wanted [shift_mean core_clk]
+  }
+  return [list $reached $wanted]
+}
+for {set round 0} {$round < $scan_feed_rounds} {incr round} {
+  set padded 0
+  foreach entry $feeds {
+    lassign $entry clock net_name
+    lassign [scan_feed_arrivals $clock] reached wanted
+    if {$reached >= $wanted - $clock_feed_tolerance} {
+      continue
+    }
+    set count [expr {max(1, int(($wanted - $reached) / $scan_delay_step))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set buffer [net_driver_inst [$block findNet $net_name]]
+      lassign [$buffer getLocation] buffer_x buffer_y
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "[$buffer getName]/A"] \
+        -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+        -buffer_name clkdly_$clock -net_name clknet_${clock}_delay
+    }
+    incr padded $count
+  }
+  puts "scan clock feeds, round $round: $padded delay buffers"
+  if {$padded == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach entry $feeds {
+  set clock [lindex $entry 0]
+  lassign [scan_feed_arrivals $clock] reached wanted
+  puts [format "shift: %s reached at %.1f ps, wanted %.1f ps" $clock $reached $wanted]
 }
 
 # PORT BUDGETS

@@ -11,13 +11,20 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # ECO ROUTING OF THE LAST VIOLATIONS
 # The nets that detailed routing left in violation lose their wires and are
 # routed again, with their neighbours left as they are, up to eco_rounds
-# times. On the routed top, three rounds left 24 to 27 of the 26 violations
-# at three pins of each partition (run 026), so the rounds are off until the
-# partition's abstract changes.
-set eco_rounds 0
+# times. With the partition's earlier abstract, three rounds left 24 to 27 of
+# the 26 violations at three pins of each partition (run 026).
 set eco_timing_rounds 3
 set eco_setup_margin 5
 set eco_hold_margin 3
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
 proc violating_nets {report} {
   set nets {}
   if {![file exists $report]} {
@@ -84,6 +91,83 @@ read_modes
 repair_routed_timing -rounds $eco_timing_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 set violations [finish_route]
+
+# SCAN CLOCK BALANCE
+# The delay buffers in front of each MAC clock mux's test input were set on
+# placement estimates. On the routed top the MAC clock pins came 55 to 80 ps
+# after the core clock pins in shift at SS, and flat hold between the two
+# domains failed by 55 ps at FF (run 028). Each feed loses the delay buffers
+# nearest its trunk, one stage delay at a time, while its pin stays later than
+# its target, then the changed nets are routed again. The arrivals are read
+# from a written SPEF: the session's own parasitics put the core clock pins
+# 300 ps earlier in shift than the SPEF of the same layout.
+proc read_routed_parasitics {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/reports/7_finish.scan.spef
+  read_spef $::build_dir/reports/7_finish.scan.spef
+}
+read_routed_parasitics
+set test_nands {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_mac(\d+)_clock_mux\.u_test_nand$} [$inst getName] -> index]} {
+    lappend test_nands $index $inst
+  }
+}
+set doomed {}
+foreach {index inst} $test_nands {
+  set chain {}
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match clkbuf_mac* [$driver getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if {$driver eq "" || ![string match clkdly_mac* [$driver getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  set late [expr {[clock_arrival [get_pins u_port_$index/mac_rx_clk] shift_slow] \
+    - [clock_arrival [get_pins u_port_$index/core_clk] shift_slow] + $scan_mac_lead}]
+  set count 0
+  foreach buffer $chain {
+    set name [$buffer getName]
+    set stage [expr {[clock_arrival [get_pins $name/Y] shift_slow] - [clock_arrival [get_pins $name/A] shift_slow]}]
+    if {$late < $stage / 2} {
+      break
+    }
+    lappend doomed $buffer
+    set late [expr {$late - $stage}]
+    incr count
+  }
+  puts [format "u_port_%d: %d of %d delay buffers to go, MAC pin then about %.1f ps from its target" \
+    $index $count [llength $chain] $late]
+}
+if {[llength $doomed]} {
+  remove_fillers
+  global_route -start_incremental
+  foreach buffer $doomed {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/7_finish.drc.scan.rpt -verbose 1
+  set violations [finish_route]
+  read_routed_parasitics
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  puts [format "shift SS: u_port_%d MAC clock pin %.1f ps, core clock pin %.1f ps" $index \
+    [clock_arrival [get_pins u_port_$index/mac_rx_clk] shift_slow] [clock_arrival [get_pins u_port_$index/core_clk] shift_slow]]
+}
 
 # FILL
 filler_placement $fill_cells

@@ -53,6 +53,22 @@ set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_feed_tolerance 6.0
 set clock_feed_rounds 12
 
+# SCAN CLOCK TRUNKS
+# Distance from the scan_clk pin into the core, heights of the runs along the
+# south and north edges, end of the north run, longest span between
+# repeaters, lead of a partition's MAC pin over its core pin in shift, the
+# largest delay counted for one delay buffer, the most rounds of padding, and
+# the share of registers sampled for a mean arrival.
+set scan_trunk_inset 0.5
+set scan_south_y 2.5
+set scan_north_y 236.3
+set scan_north_end 440.0
+set scan_trunk_span 80.0
+set scan_mac_lead 10.0
+set scan_delay_step 20.0
+set scan_feed_rounds 12
+set scan_sample 20
+
 # TIMING REPAIR
 set setup_margin 40
 set hold_margin 5
@@ -60,7 +76,7 @@ set slew_margin 30
 set cap_margin 20
 
 # ROUTING
-set eco_rounds 3
+set eco_rounds 2
 set min_clock_layer M4
 set routing_adjustment 0.25
 set fill_cells {}
