@@ -37,4 +37,6 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 026  ingress_port   sign-off       5        +33.8     0        +8.2     0        0     2,286     SIGNOFF PASS, figures recorded
 026  ingress_buffer sign-off       5        +9.0      0        +4.6     0.6%     24    n/a       routed to GDS; slews, DRC at pins, clocks open
 027  ingress_buffer sign-off       5        +8.0      0        +3.3     n/a      24    n/a       scan enable slews repaired; 4 data pins over
+028  ingress_port   sign-off       5        +42.3     0        +7.3     0        0     2,283     SIGNOFF PASS with M4 and M6 off the pin edges
+028  ingress_buffer sign-off       5        +16.9     0        +3.3     0.7%     0     n/a       pins reached clean; IR VSS and clocks open
 ==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================
