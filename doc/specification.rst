@@ -414,9 +414,11 @@ pins and the macros' M4 pins through via stacks. Feed points are modelled as bum
 * M9 straps are 1.8 um wide, one of each net every 6 um, 1.2 um apart. Each partition's
   centre lies midway between a VDD and a VSS strap, since the drop at a partition is
   set by how far its M6 pins carry current to the nearest stack.
-* Bumps of each net stand 50 um apart in both directions, the two nets offset by half a
-  pitch and both arrays centred on the die. A bump is a 16 um pad that feeds the M9
-  straps of its net lying under it.
+* Bumps stand on a checkerboard of 30 um columns and 36 um rows, the nets alternating
+  along both, so that each net has a bump every 60 um along a row. The grid is set on
+  the partition row, so that every partition has two bumps of each net over it, 15 um
+  either side of its centre and 18 um above and below it. A bump is a 16 um pad that
+  feeds the M9 straps of its net lying under it.
 
 The 2% static drop limit is shared out because the drops of the two levels add. The
 partition's own grid takes 0.5% and the top's grid with its mesh takes 1.5%. For IR
