@@ -83,6 +83,85 @@ detailed_route -output_drc $build_dir/reports/7_finish.drc.slews.rpt -verbose 1
 set violations [finish_route]
 read_modes
 
+# SRAM CLOCK BALANCE
+# The SRAM clock feeds were set on placement estimates, and after routing 4 of
+# the 16 pins came 17 to 46 ps before their scheduled offset (run 028). Each
+# pin gets delay buffers in front of its feed buffer, as many as its lead over
+# the target holds delay stages, rounded after 2 ps are kept toward the late
+# side. This comes ahead of the timing ECO, which then repairs hold at the
+# SRAM inputs. A partition's flops count at its pin plus port_clock_insertion;
+# on run 028's routed top that put the mean within 1 ps of flat timing's.
+proc read_routed_parasitics {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/reports/7_finish.routed.spef
+  read_spef $::build_dir/reports/7_finish.routed.spef
+}
+read_routed_parasitics
+set top_arrivals {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+    continue
+  }
+  set arrival [clock_arrival $pin slow]
+  if {$arrival ne ""} {
+    lappend top_arrivals $arrival
+  }
+}
+set port_arrivals {}
+set sram_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $sram_macro} {
+    lappend sram_pins [$inst findITerm clk]
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend port_arrivals [expr {[clock_arrival [get_pins [$inst getName]/core_clk] slow] + $port_clock_insertion}]
+  }
+}
+set unscheduled_mean [expr {([tcl::mathop::+ {*}$top_arrivals] + $port_flops * [tcl::mathop::+ {*}$port_arrivals]) \
+  / ([llength $top_arrivals] + $port_flops * [llength $port_arrivals])}]
+set stage_delays {}
+foreach inst [$block getInsts] {
+  if {[string match clkdly_sram* [$inst getName]]} {
+    lappend stage_delays [expr {[clock_arrival [get_pins [$inst getName]/Y] slow] \
+      - [clock_arrival [get_pins [$inst getName]/A] slow]}]
+  }
+}
+set stage_delay [expr {[llength $stage_delays] ? [tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays] : 20.0}]
+puts [format "unscheduled core flops at %.1f ps, SRAM target %.1f ps, delay stage %.1f ps" \
+  $unscheduled_mean [expr {$unscheduled_mean + $sram_clock_offset}] $stage_delay]
+set padding {}
+foreach iterm $sram_pins {
+  set pin "[[$iterm getInst] getName]/clk"
+  set lead [expr {$unscheduled_mean + $sram_clock_offset - [clock_arrival [get_pins $pin] slow]}]
+  set count [expr {int(floor(($lead - 2.0) / $stage_delay + 0.5))}]
+  puts [format "%s: %.1f ps early, %d delay buffers" $pin $lead [expr {max($count, 0)}]]
+  if {$count > 0} {
+    lappend padding [net_driver [$iterm getNet]] $count
+  }
+}
+if {[llength $padding]} {
+  set dbu [$block getDbUnitsPerMicron]
+  remove_fillers
+  global_route -start_incremental
+  foreach {buffer count} $padding {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "[$buffer getName]/A"] \
+        -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+        -buffer_name clkdly_sram_routed -net_name clknet_sram_routed
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/7_finish.drc.sram.rpt -verbose 1
+  set violations [finish_route]
+  read_routed_parasitics
+  foreach iterm $sram_pins {
+    set pin "[[$iterm getInst] getName]/clk"
+    puts [format "%s: offset %.1f ps" $pin [expr {[clock_arrival [get_pins $pin] slow] - $unscheduled_mean}]]
+  }
+}
+
 # TIMING ECO ON THE ROUTED TOP
 # Setup and hold are repaired on extracted parasitics, the changed nets routed
 # again and extracted, in rounds that are undone where they lose. The top's
@@ -101,11 +180,6 @@ set violations [finish_route]
 # its target, then the changed nets are routed again. The arrivals are read
 # from a written SPEF: the session's own parasitics put the core clock pins
 # 300 ps earlier in shift than the SPEF of the same layout.
-proc read_routed_parasitics {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/reports/7_finish.scan.spef
-  read_spef $::build_dir/reports/7_finish.scan.spef
-}
 read_routed_parasitics
 set test_nands {}
 foreach inst [$block getInsts] {
