@@ -4,16 +4,6 @@ create_clock -name scan_clk -period 10000 [get_ports {core_clk mac_rx_clk}]
 set_clock_uncertainty -setup 200 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# SKEW BETWEEN THE CLOCK PORTS
-# The top brings scan_clk to core_clk through its core tree and to mac_rx_clk
-# through a feed of its own, balanced at the slow corner. At the fast corner
-# core_clk then comes up to 65 ps after mac_rx_clk, which took 33 ps more hold
-# than the partition kept on the core-side synchronizers (flat timing, run 028).
-# Their first stages keep 75 ps of hold uncertainty, and those of the MAC side,
-# which only the balance's residue of about 20 ps reaches, 30 ps.
-set_clock_uncertainty -hold 75 [get_pins {u_fifo_read.*sync*.stage_1*/CLK}]
-set_clock_uncertainty -hold 30 [get_pins {u_mac_rx.*sync*.stage_1*/CLK}]
-
 # TEST INPUTS
 # Shift mode holds scan_en high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
