@@ -19,7 +19,7 @@ all 16 SRAMs -40 ps     ``sram_read``: the read data leaves the macro late
                         to spare
 ============ ========== ====================================================
 
-No flop is scheduled. Realized offsets on the routed top of run 028 (flat
+No flop is scheduled. Realized offsets on the routed top of run 030 (flat
 load of both levels, SS, extracted parasitics); the mean of the 35,402
 unscheduled core flops is 362 ps:
 
@@ -27,23 +27,27 @@ unscheduled core flops is 362 ps:
 SRAM                                                scheduled realized  within
 =================================================== ========= ========= ======
 u_packet_buffer.g_group[0].g_half[0].u_high.u_macro -40 ps    -41 ps    yes
-u_packet_buffer.g_group[0].g_half[0].u_low.u_macro  -40 ps    -55 ps    yes
-u_packet_buffer.g_group[0].g_half[1].u_high.u_macro -40 ps    -54 ps    yes
-u_packet_buffer.g_group[0].g_half[1].u_low.u_macro  -40 ps    -57 ps    no
+u_packet_buffer.g_group[0].g_half[0].u_low.u_macro  -40 ps    -39 ps    yes
+u_packet_buffer.g_group[0].g_half[1].u_high.u_macro -40 ps    -37 ps    yes
+u_packet_buffer.g_group[0].g_half[1].u_low.u_macro  -40 ps    -36 ps    yes
 u_packet_buffer.g_group[1].g_half[0].u_high.u_macro -40 ps    -39 ps    yes
 u_packet_buffer.g_group[1].g_half[0].u_low.u_macro  -40 ps    -41 ps    yes
 u_packet_buffer.g_group[1].g_half[1].u_high.u_macro -40 ps    -46 ps    yes
 u_packet_buffer.g_group[1].g_half[1].u_low.u_macro  -40 ps    -36 ps    yes
 u_packet_buffer.g_group[2].g_half[0].u_high.u_macro -40 ps    -40 ps    yes
 u_packet_buffer.g_group[2].g_half[0].u_low.u_macro  -40 ps    -44 ps    yes
-u_packet_buffer.g_group[2].g_half[1].u_high.u_macro -40 ps    -74 ps    no
-u_packet_buffer.g_group[2].g_half[1].u_low.u_macro  -40 ps    -53 ps    yes
-u_packet_buffer.g_group[3].g_half[0].u_high.u_macro -40 ps    -53 ps    yes
-u_packet_buffer.g_group[3].g_half[0].u_low.u_macro  -40 ps    -52 ps    yes
-u_packet_buffer.g_group[3].g_half[1].u_high.u_macro -40 ps    -86 ps    no
-u_packet_buffer.g_group[3].g_half[1].u_low.u_macro  -40 ps    -74 ps    no
+u_packet_buffer.g_group[2].g_half[1].u_high.u_macro -40 ps    -40 ps    yes
+u_packet_buffer.g_group[2].g_half[1].u_low.u_macro  -40 ps    -37 ps    yes
+u_packet_buffer.g_group[3].g_half[0].u_high.u_macro -40 ps    -35 ps    yes
+u_packet_buffer.g_group[3].g_half[0].u_low.u_macro  -40 ps    -50 ps    yes
+u_packet_buffer.g_group[3].g_half[1].u_high.u_macro -40 ps    -51 ps    yes
+u_packet_buffer.g_group[3].g_half[1].u_low.u_macro  -40 ps    -42 ps    yes
 =================================================== ========= ========= ======
 
-Four macros came out 17 to 46 ps earlier than scheduled after routing and the
-timing ECO, one of group 0 and three of the pairs of groups 2 and 3 east of the
-keep-out. The flow pads each pin to its offset on placement parasitics only.
+The flow feeds each pin on placement parasitics after the clock tree. Routing
+moved four pins 17 to 46 ps earlier than scheduled in run 028, so the finishing
+stage now reads the arrivals from a written SPEF before its timing ECO and puts
+delay buffers in front of the feed of each early pin, one for each delay
+stage (17.6 ps at SS) of its lead less 2 ps, rounded. In run 030 it padded
+eight pins with one or two buffers each, and every pin lands within 11 ps of
+its schedule.

@@ -62,8 +62,9 @@ finding was fixed in the specification or the Interface note. The covering runs 
      - Unscheduled core flops aimed at 280 +/- 35 ps. Offsets at the top early only,
        from -30 to -150 ps.
      - The project's clock scripts for insertion, skew and scheduled offsets, and its
-       hold-area script at FF (``make clock-tree hold-area``); run on the partition
-       (run 012), not yet on the top
+       hold-area script at FF (``make clock-tree hold-area``); run on both routed
+       levels (run 030): offsets 16 of 16 within 15 ps, skew 39 ps, hold area 3.67%
+       at the top, and the top's flops at up to 387 ps, over 350 ps (open)
    * - R6
      - The descriptor credit loop takes five cycles, so with four FIFO entries a single
        backlogged port, the other seven idle, is read at 0.8 per cycle.

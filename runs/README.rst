@@ -39,4 +39,8 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 027  ingress_buffer sign-off       5        +8.0      0        +3.3     n/a      24    n/a       scan enable slews repaired; 4 data pins over
 028  ingress_port   sign-off       5        +42.3     0        +7.3     0        0     2,283     SIGNOFF PASS with M4 and M6 off the pin edges
 028  ingress_buffer sign-off       5        +16.9     0        +3.3     0.7%     0     n/a       pins reached clean; IR VSS and clocks open
+029  ingress_port   sign-off       5        +37.7     0        +8.3     0        0     2,287     SIGNOFF PASS with a shift hold allowance
+029  ingress_buffer detailed route 5        n/a       n/a      n/a      2.0%     122   n/a       lane buffers crowd the spine: reverted
+030  ingress_port   sign-off       5        +42.3     0        +7.3     0        0     2,283     SIGNOFF PASS, as run 028
+030  ingress_buffer sign-off       5        +25.1     0        +6.3     0.7%     0     n/a       SIGNOFF PASS: bumps on the partition row
 ==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================

@@ -4,19 +4,19 @@ ingress_buffer,bench_cycles,9049
 ingress_buffer,bench_grant_latency_cycles,6
 ingress_buffer,bench_read_permille,1000
 ingress_buffer,bench_write_permille,1576
-ingress_buffer,cell_area_um2,10870.8
+ingress_buffer,cell_area_um2,10807.8
 ingress_buffer,core_area_um2,114555
 ingress_buffer,die_area_um2,115200
 ingress_buffer,excepted_endpoints,320
 ingress_buffer,exceptions,22
-ingress_buffer,hold_slack_ns,0.003343
+ingress_buffer,hold_slack_ns,0.0063
 ingress_buffer,max_delays_ns,0.94118
 ingress_buffer,period_ns,0.94118
-ingress_buffer,power_mw,255.767
-ingress_buffer,setup_slack_ns,0.016875
+ingress_buffer,power_mw,255.835
+ingress_buffer,setup_slack_ns,0.025054
 ingress_buffer,synth_cells,38668
 ingress_buffer,timed_endpoints,46374
-ingress_buffer,wire_length_um,1.81278e+06
+ingress_buffer,wire_length_um,1.80436e+06
 ingress_port,bench_conflict_drops,0
 ingress_port,bench_cycles,9049
 ingress_port,bench_grant_latency_cycles,6

@@ -11,45 +11,45 @@ configured over APB.
 
 ![Routed top level: eight partitions along the north edge, sixteen SRAMs in upright pairs around the keep-out, the spine along the south](doc/ingress_buffer.png)
 
-The picture is the routed top of run 028 without its wires, drawn by
+The picture is the routed top of run 030 without its wires, drawn by
 `make top-readme-image`.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/` (the run table is
-`runs/README.rst`). Both levels' figures are from run 028, built from the RTL of
-commit `12fe5ad` by the flow of commit `ca5d791`: the partition's from its
+`runs/README.rst`). Both levels' figures are from run 030, built from the RTL of
+commit `12fe5ad` by the flow of commit `ae65d7a`: the partition's from its
 sign-off run, the top's from its routed and finished layout, its sign-off run and
 the project's own checks. Figures that involve the SRAM or FIFO macros rest on
 their typical-only views and are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | 028, bench `+test=workload` |
-| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | 028, bench `+test=workload` |
-| cells lost to bank conflicts or FIFO overflow | 0 | 0 | 028, bench `+test=workload` |
-| calendar grant to cell at the south edge | at most 6 cycles | 6 | 028, bench `+test=workload` |
-| setup, partition, SS, both modes | met | +42.3 ps | 028 |
-| hold, partition, FF, both modes | met | +7.3 ps | 028 |
-| setup and hold, top, SS / FF, both modes (sign-off) | met | met (36 of 36 items): setup +16.9 ps, hold +3.3 ps | 028 |
-| setup and hold, flat across the hierarchy, func | met | +6.1 ps setup SS, +3.3 ps hold FF | 028, `flat-timing` |
-| setup and hold, flat across the hierarchy, shift | met | setup met; hold -33.4 ps (MAC-domain flops into the core side's synchronizers, inside three partitions) | 028, `flat-timing` |
-| core-clock insertion, top flops / SRAM clock pins | at most 350 ps | 349 / 371 / 392 ps: over; SRAMs 276 to 326 ps | 028, `clock-tree-flat` |
-| core-clock insertion, partition flops | at most 600 ps | 347 / 359 / 374 ps | 028, `clock-tree-flat` |
-| core-clock skew across the hierarchy | at most 100 ps | 45 ps over 35,402 unscheduled flops | 028, `clock-tree-flat` |
-| unscheduled core flops, aim | about 280 +/- 35 ps | mean 362 ps: not reached | 028, `clock-tree-flat` |
-| scheduled clock offsets (SRAMs, -40 ps) | -30 to -150 ps, within 15 ps of schedule | 12 of 16 within; 4 at -57 to -86 ps | 028, `clock-tree-flat` |
-| MAC-clock insertion and skew | at most 600 ps, 80 ps | 150 to 158 ps, 9 ps | 028, `clock-tree-flat` |
-| hold-buffer area, partition / top, FF | under 8% / 10% | 1.79% / 3.51% | 028, `hold-area` |
-| SLVT share of cells, partition / top | at most 25% | 5.4% / 16.6% | 028, `slvt-share` |
-| scan: chains flushed through the routed netlists | every chain | 6 of 6 in the partition, 60 of 60 at the top | 028, `scan-shift-routed` |
-| four-state reset, control outputs known | every cycle | 400 of 400 cycles | 028, `reset-xcheck` |
-| static IR drop, partition / top share | 0.5% / 1.5% | 0.44% / 1.13% VDD, 1.96% VSS: VSS over | 028 |
-| routing violations, partition / top | 0 | 0 / 0 (routing: no violation, open or short) | 028 |
-| DRC, top | no error | no error (drc, 3 of 3 items) | 028 |
-| slew limits, top | met | met (electrical, 13 of 13 items) | 028 |
-| mutants, top / partition | bars of the limits | 30 of 30 and 17 of 20 / 93.3% and 90% | 028 |
-| line and branch coverage, both levels | at least 90% | 99.2% / 98.9% at the partition, 99.0% / 98.3% at the top | 028 |
+| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | 030, bench `+test=workload` |
+| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | 030, bench `+test=workload` |
+| cells lost to bank conflicts or FIFO overflow | 0 | 0 | 030, bench `+test=workload` |
+| calendar grant to cell at the south edge | at most 6 cycles | 6 | 030, bench `+test=workload` |
+| setup, partition, SS, both modes | met | +42.3 ps | 030 |
+| hold, partition, FF, both modes | met | +7.3 ps | 030 |
+| setup and hold, top, SS / FF, both modes (sign-off) | met | met (36 of 36 items): setup +25.1 ps, hold +6.3 ps | 030 |
+| setup and hold, flat across the hierarchy, func | met | +13.6 ps setup SS, +6.5 ps hold FF | 030, `flat-timing` |
+| setup and hold, flat across the hierarchy, shift | met | setup met; hold -40.3 ps (MAC-domain flops into the core side's synchronizers, inside u_port_0 and others) | 030, `flat-timing` |
+| core-clock insertion, top flops / SRAM clock pins | at most 350 ps | 349 / 370 / 387 ps: over; SRAMs 311 to 327 ps | 030, `clock-tree-flat` |
+| core-clock insertion, partition flops | at most 600 ps | 348 / 359 / 375 ps | 030, `clock-tree-flat` |
+| core-clock skew across the hierarchy | at most 100 ps | 39 ps over 35,402 unscheduled flops | 030, `clock-tree-flat` |
+| unscheduled core flops, aim | about 280 +/- 35 ps | mean 362 ps: not reached | 030, `clock-tree-flat` |
+| scheduled clock offsets (SRAMs, -40 ps) | -30 to -150 ps, within 15 ps of schedule | 16 of 16 within, -35 to -51 ps | 030, `clock-tree-flat` |
+| MAC-clock insertion and skew | at most 600 ps, 80 ps | 150 to 158 ps, 9 ps | 030, `clock-tree-flat` |
+| hold-buffer area, partition / top, FF | under 8% / 10% | 1.79% / 3.67% | 030, `hold-area` |
+| SLVT share of cells, partition / top | at most 25% | 5.4% / 17.0% | 030, `slvt-share` |
+| scan: chains flushed through the routed netlists | every chain | 6 of 6 in the partition, 60 of 60 at the top | 030, `scan-shift-routed` |
+| four-state reset, control outputs known | every cycle | 400 of 400 cycles | 030, `reset-xcheck` |
+| static IR drop, partition / top share | 0.5% / 1.5% | 0.41% / 0.44% in the partition; 1.11% VDD, 1.23% VSS at the top | 030 |
+| routing violations, partition / top | 0 | 0 / 0 (routing: no violation, open or short) | 030 |
+| DRC, top | no error | no error (drc, 3 of 3 items) | 030 |
+| slew limits, top | met | met (electrical, 13 of 13 items) | 030 |
+| mutants, top / partition | bars of the limits | 30 of 30 and 17 of 20 / 93.3% and 90% | 030 |
+| line and branch coverage, both levels | at least 90% | 99.2% / 98.9% at the partition, 99.0% / 98.3% at the top | 030 |
 
 ## What is closed and what is open
 
@@ -61,49 +61,45 @@ Closed:
 - the reference model with its tests, the RTL of both levels and the top-level
   bench: twelve runs, all passing, with the required throughput figures;
 - the partition, from RTL to GDS, abstract and Liberty views at SS, TT and FF
-  (each written in a session of its own): **SIGNOFF PASS** at its level (run 028);
-- the top, from RTL to GDS with its eight partitions and sixteen SRAMs: its
-  sign-off run (run 028, with `--record`, figures in `runs/signoff.csv`) passes
-  28 checks, among them slack (setup and hold in both modes at SS, TT and FF),
-  electrical, routing, DRC, LVS, equivalence, crossings, clocks, power, levels
-  and the bench goals; it fails IR drop only. Its verdict is SIGNOFF FAIL rather
-  than OPEN because `signoff/pending` still held a row for VDD, which now passes;
-  the list has been brought up to date since, and the run was not repeated;
+  (each written in a session of its own): **SIGNOFF PASS** at its level (run 030);
+- the top, from RTL to GDS with its eight partitions and sixteen SRAMs:
+  **SIGNOFF PASS** at its level (run 030, 29 checks, with `--record`, figures in
+  `runs/signoff.csv`), among them slack (setup and hold in both modes at SS, TT
+  and FF), electrical, routing, DRC, LVS, equivalence, crossings, clocks, power,
+  IR drop, levels and the bench goals. IR drop passes since the bumps were set
+  on the partition row (run 030: 1.96% on VSS before);
 - the project's own checks on the routed layouts: SLVT share, hold-buffer area,
   scan shift through every chain of both levels, the four-state reset check, the
   floorplan rules, MAC-clock insertion and skew, core-clock skew across the
-  hierarchy, the partitions' insertion and flat timing in functional mode.
+  hierarchy, the partitions' insertion, the SRAM clock offsets (16 of 16 within
+  15 ps of the schedule since the finishing stage pads their feeds on routed
+  arrivals) and flat timing in functional mode.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure (the project's own checks; the
+sign-off command has no pending item):
 
-- `ingress_buffer:ir`: the top's static drop on VSS is 1.96% against its share of
-  1.5% (VDD 1.13%), worst at u_port_7 (450.0, 193.0). It was 2.99% before the
-  M9 straps were made denser and wider and the bumps centred (run 026). The
-  sign-off's analysis puts each partition's current into its M6 pins at the
-  partition's centre, from where it runs along the 0.288 um pins to the nearest
-  stacks; more stacks over the partitions or wider partition straps are the
-  next step. Figures with the SRAMs and FIFO macros rest on their typical-only
-  views and are estimates.
-- `clock-tree-routed`, `clock-tree-flat`: the top's flops come 349 to 392 ps
+- `clock-tree-routed`, `clock-tree-flat`: the top's flops come 349 to 387 ps
   after the clock pin against 350 ps, and the aim of 280 ps is not reached. The
-  tree builder balances the top's flops to the partitions' flops through twelve
-  levels; five settings of the builder, two trunks of our own and a tree by
-  bisection were tried in run 025 without meeting the limit, and taking the
-  partitions off the tree left their pins 150 ps late. Four SRAM clock pins land
-  17 to 46 ps earlier than their scheduled -40 ps after routing: their feeds are
-  set on placement parasitics, and the finishing stage does not yet trim them as
-  it trims the scan clock's.
-- `flat-timing`: hold in shift mode at FF, -33.4 ps; the ten worst endpoints,
-  which the check lists, are all paths from the MAC domain into the core side's
-  synchronizers inside u_port_0, u_port_1 and u_port_3. The scan clock now reaches both clock pins of each partition within
-  10 ps at SS (it was 140 ps apart), but up to 20 ps apart at FF, and the
-  partition, which times shift with both clock ports on one edge, keeps only
-  about 7 ps of hold on those paths. Its shift constraints need an allowance for
-  that skew. The scan chains themselves meet hold.
+  builder balances the top's flops to the partitions' flops, which the partition
+  clocks about 158 ps after its pin. On run 028's layout the partition pins were
+  reached 210 ps after the top's clock pin, 120 ps of them on the path from the
+  pin through the clock mux to the tree's root at the partition row. SLVT clock
+  buffers in the partition took 14 ps off its insertion in a trial of its
+  clock-tree stage and were not adopted.
+- `flat-timing`: hold in shift mode at FF, -40.3 ps; the ten worst endpoints are
+  paths from the MAC domain into the core side's synchronizers inside the
+  partitions. The top balances the scan clock at the partitions' two clock pins
+  at SS, and at FF the core pin comes up to 65 ps after the MAC pin. A hold
+  allowance in the partition's shift constraints gave those paths 75 ps more
+  inside the partition (run 029; flat timing was not run on it), but the
+  partition's clock-to-output delay at `wr_valid` then grew by 26 ps, the top's
+  setup repair piled buffers on the write lanes at the narrowest passage of the
+  spine, and detailed routing left 122 violations there. The allowance was
+  taken out again.
 
-The design is not signed off at the top. The RTL is frozen at commit `12fe5ad`:
-no open item calls for an RTL change; the open items are in the top's clock
-tree, its supply grid and the partition's shift constraints, all in the flow.
+The RTL is frozen at commit `12fe5ad`: no open item calls for an RTL change; the
+open items are in the top's clock tree and in the partition's shift constraints
+with the room that the top keeps for them, all in the flow.
 
 ## Using the repository
 
