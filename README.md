@@ -99,7 +99,8 @@ sign-off command has no pending item):
 
 The RTL is frozen at commit `12fe5ad`: no open item calls for an RTL change; the
 open items are in the top's clock tree and in the partition's shift constraints
-with the room that the top keeps for them, all in the flow.
+with the room that the top keeps for them, all in the flow. The layout of run 030
+has a die of 480 x 240 um, with the partition 54 x 73.44 um.
 
 ## Using the repository
 
