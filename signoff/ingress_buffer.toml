@@ -19,6 +19,20 @@ sdc = ["constraints/ingress_buffer.func.sdc"]
 name = "shift"
 sdc = ["constraints/ingress_buffer.shift.sdc"]
 
+# The capture cycle of a scan test (Specification, Test).
+[[mode]]
+name = "capture"
+sdc = ["constraints/ingress_buffer.capture.sdc"]
+
+# CLOCKS
+# The locked limits give the clocks of func and shift. Capture runs on the scan
+# clock with the shift mode's period and uncertainties.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.200]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
@@ -49,7 +63,7 @@ output_ns = [0.0, 0.1882]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
@@ -110,3 +124,9 @@ from = ["mac*_rx_rst_n"]
 to = ["u_port_*.mac_rx_rst_n"]
 modes = ["func"]
 reason = "each MAC reset goes straight to its partition, where it enters only the three-stage reset synchronizer u_mac_reset, which the partition's own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n", "mac*_rx_rst_n"]
+modes = ["capture"]
+reason = "in capture test_mode takes every reset pin past its synchronizer, and the tester drives the resets on scan_clk like any other input"

@@ -1,6 +1,11 @@
 include = "signoff/ingress_port.limits.toml"
 design = "designs/ingress_port.json"
 
+# In shift and capture both clock pins carry the top's one scan clock, which
+# reaches the MAC pin within 50 ps of the core pin (Specification, Partition
+# interface), so their clocks keep a fixed phase.
+related_clocks = [["scan_clk", "scan_clk_mac"]]
+
 # BUILD FILES
 # A build folder other than build/ is given on the command line (-D build=PATH).
 [vars]
@@ -18,6 +23,21 @@ sdc = ["constraints/ingress_port.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ingress_port.shift.sdc"]
+
+# The capture cycle of a scan test (Specification, Test).
+[[mode]]
+name = "capture"
+sdc = ["constraints/ingress_port.capture.sdc"]
+
+# CLOCKS
+# The locked limits give the clocks of func and shift. Capture runs on the scan
+# clock with the shift mode's period and uncertainties.
+
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.200]
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -68,7 +88,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
@@ -117,3 +137,9 @@ from = ["mac_rx_rst_n"]
 to = ["u_mac_reset.u_sync.stage_1"]
 modes = ["func"]
 reason = "the MAC reset is asynchronous and enters only through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["mac_rx_rst_n"]
+modes = ["capture"]
+reason = "in capture test_mode takes the MAC reset past its synchronizer to the MAC-side flops, and the tester drives it on the scan clock like any other input"
