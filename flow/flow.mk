@@ -93,17 +93,19 @@ port-gds: port-route
 	$(call keyed_stage,7_gds,$(port_gds_inputs),$(PORT_BUILD)/final.gds,$(port_gds_command))
 
 # ABSTRACT AND TIMING VIEWS
-# Each timing view is written in a session of its own, with one corner loaded.
+# Each timing view is written in a session of its own, with one mode and one
+# corner loaded: func, shift and capture at SS, TT and FF.
 PORT_VIEWS := $(PORT_BUILD)/views
-port_views_inputs = $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef $(PORT_KIT) $(PORT_SDC) \
-  constraints/ingress_port.views.sdc flow/views.tcl scripts/abstract_pins.py
+PORT_VIEW_MODES := func shift capture
+PORT_VIEW_CORNERS := slow typical fast
+port_views_inputs = $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef $(PORT_KIT) \
+  $(foreach mode,$(PORT_VIEW_MODES),constraints/ingress_port.$(mode).sdc) flow/views.tcl scripts/abstract_pins.py
 port_views_command = mkdir -p $(PORT_VIEWS) \
   && VIEW=abstract $(call layout_stage,flow/views.tcl,$(PORT_VIEWS)/abstract.log) \
-  && VIEW=slow $(call layout_stage,flow/views.tcl,$(PORT_VIEWS)/slow.log) \
-  && VIEW=typical $(call layout_stage,flow/views.tcl,$(PORT_VIEWS)/typical.log) \
-  && VIEW=fast $(call layout_stage,flow/views.tcl,$(PORT_VIEWS)/fast.log)
+  $(foreach mode,$(PORT_VIEW_MODES),$(foreach corner,$(PORT_VIEW_CORNERS),\
+  && VIEW=$(corner) VIEW_MODE=$(mode) $(call layout_stage,flow/views.tcl,$(PORT_VIEWS)/$(mode).$(corner).log)))
 port-views: port-route
-	$(call keyed_stage,8_views,$(port_views_inputs),$(PORT_VIEWS)/ingress_port_fast.lib,$(port_views_command))
+	$(call keyed_stage,8_views,$(port_views_inputs),$(PORT_VIEWS)/ingress_port_capture_fast.lib,$(port_views_command))
 
 # SIGN-OFF
 port-signoff: port-gds port-views

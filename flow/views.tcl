@@ -19,16 +19,26 @@ if {$view eq "abstract"} {
     --pin-layer $pin_layer --blocked {*}$abstract_blocked_layers --strip $pin_strip_depth >@ stdout
 } else {
   # TIMING VIEW
-  # One corner a session, so that every view keeps its own clock-to-output.
+  # One corner and one mode a session, so that every view keeps its own
+  # clock-to-output and the arcs of its own case analysis. The driving cells of
+  # the mode's constraints are stood down while they are read, because the
+  # timing model would count the clock port's driver into every arc. The
+  # functional views keep the names that the top's flow and sign-off read.
+  set mode $::env(VIEW_MODE)
   set corner_tag [dict get {slow _SS_ typical _TT_ fast _FF_} $view]
+  set name [expr {$mode eq "func" ? "${design}_$view" : "${design}_${mode}_$view"}]
   foreach lib [concat [lmap lib $slow_libs {string map [list _SS_ $corner_tag] $lib}] $macro_libs] {
     read_liberty $lib
   }
   read_db $build_dir/final.odb
   set ::clock_tree_built 1
-  read_sdc constraints/$design.views.sdc
+  rename set_driving_cell mode_set_driving_cell
+  proc set_driving_cell {args} {}
+  read_sdc constraints/$design.$mode.sdc
+  rename set_driving_cell {}
+  rename mode_set_driving_cell set_driving_cell
   set_propagated_clock [all_clocks]
   read_spef $build_dir/final.spef
-  report_checks -path_delay min_max -group_path_count 1 > $views_dir/${design}_$view.checks.rpt
-  write_timing_model -library_name ${design}_$view $views_dir/${design}_$view.lib
+  report_checks -path_delay min_max -group_path_count 1 > $views_dir/$name.checks.rpt
+  write_timing_model -library_name $name $views_dir/$name.lib
 }
