@@ -54,7 +54,7 @@ fi
 endef
 
 .PHONY: top-synth top-port-view top-floorplan top-gpl top-repair top-place top-cts top-route top-gds \
-  top-finish top-bumps top-signoff top-early top-image top-check
+  top-finish top-pads top-bumps top-signoff top-early top-image top-check
 
 # SYNTHESIS
 top_synth_inputs = $(TOP_RTL) $(TOP_SDC) $(TOP_KIT) tools/synth.tcl tools/top_synth.tcl
@@ -120,9 +120,22 @@ top-route: top-cts
 	$(call top_keyed_stage,6_route,$(top_route_inputs),$(top_route_command))
 
 # ECO ROUTING, FILL, EXTRACTION AND IR ESTIMATE
+# The stage's database, DEF, netlist and SPEF are kept as 7_finish.*, the
+# input of the stage after it.
 top_finish_inputs = $(TOP_BUILD)/6_route.odb $(TOP_ROUTED_COMMON) flow/ingress_buffer/finish.tcl
+top_finish_command = $(call layout_stage,flow/ingress_buffer/finish.tcl,$(TOP_BUILD)/7_finish.log) \
+  && for kind in odb def v spef; do mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/7_finish.$$kind; done
 top-finish: top-route
-	$(call top_keyed_stage,7_finish,$(top_finish_inputs),$(call layout_stage,flow/ingress_buffer/finish.tcl,$(TOP_BUILD)/7_finish.log))
+	$(call top_keyed_stage,7_finish,$(top_finish_inputs),$(top_finish_command))
+
+# MAC RESET PADS
+# An ECO on the finished database: further delay cells at the partitions' MAC
+# reset pins, where their shift view asks for them. It writes final.*.
+top_pads_inputs = $(TOP_BUILD)/7_finish.odb $(TOP_KIT) $(TOP_ROUTE_SETTINGS) constraints/ingress_buffer.shift.sdc \
+  $(PORT_VIEWS)/ingress_port_shift_fast.lib tools/layout_hooks.tcl flow/ingress_buffer/reset_pads.tcl
+top-pads: private export FLOW_SETTINGS := $(TOP_ROUTE_SETTINGS)
+top-pads: top-finish
+	$(call top_keyed_stage,8_pads,$(top_pads_inputs),$(call layout_stage,flow/ingress_buffer/reset_pads.tcl,$(TOP_BUILD)/8_pads.log))
 
 # GDS
 # The routed DEF is merged with the kit's cell layouts and the partition's GDS.
@@ -134,7 +147,7 @@ top_gds_command = $(KLAYOUT) -zz -rd def_file=$(TOP_BUILD)/final.def -rd gds_fil
   -rd technology_file=$(kit_dir)/KLayout/asap7.lyt -rd lef_files="$(top_lefs)" -rd cell_gds_files="$(kit_gds) $(PORT_GDS)" \
   -rd empty_cells='fake.*' -r flow/merge_gds.py > $(TOP_BUILD)/7_gds.log 2>&1 \
   || { tail -n 30 $(TOP_BUILD)/7_gds.log; exit 1; }
-top-gds: top-finish
+top-gds: top-pads
 	$(call top_keyed_stage,7_gds,$(top_gds_inputs),$(top_gds_command))
 
 # SUPPLY FEED POINTS
@@ -165,6 +178,6 @@ top-check: top-place
 
 # README PICTURE
 # doc/ingress_buffer.png is generated here, from the top's routed layout.
-top-readme-image: top-finish
+top-readme-image: top-pads
 	IMAGE_WIDTH=720 IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_FILE=$(CURDIR)/doc/ingress_buffer.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/ingress_buffer/image.tcl > $(TOP_BUILD)/readme_image.log 2>&1

@@ -47,6 +47,14 @@ lef = "$build/ingress_port/views/ingress_port.lef"
 gds = "$build/ingress_port/final.gds"
 lib = { slow = "$build/ingress_port/views/ingress_port_slow.lib", typical = "$build/ingress_port/views/ingress_port_typical.lib", fast = "$build/ingress_port/views/ingress_port_fast.lib" }
 
+# ECO AFTER THE FINISHING STAGE
+# The MAC reset pads (flow/ingress_buffer/reset_pads.tcl) are the only change
+# after the finishing stage: buffers on the reset nets, placed beside the
+# partitions' pins, with those nets routed again and the fill placed anew.
+[frozen]
+start = "$build/ingress_buffer/7_finish.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "outline"]
+
 # PORT BUDGETS
 # The locked limits give the MAC, cell and APB budgets; these add drivers and
 # loads for every port and the test ports' budgets.
