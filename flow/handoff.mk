@@ -1,21 +1,34 @@
 # HAND-OFF VIEWS
 # Views of both routed levels for chip integration. The target takes the routed
-# files that make signoff leaves and builds no layout: it stops if one is missing.
+# files and the sign-off reports that make signoff leaves and builds no layout:
+# it stops if one is missing.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PORT := $(HANDOFF)/ingress_port
 HANDOFF_TOP := $(HANDOFF)/ingress_buffer
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
+PORT_SIGNOFF := $(BUILD)/signoff/ingress_port
+TOP_SIGNOFF := $(BUILD)/signoff/ingress_buffer
 
-handoff_inputs = $(foreach level,$(PORT_BUILD) $(TOP_BUILD),$(foreach kind,odb def gds spef v,$(level)/final.$(kind))) \
-  $(PORT_BUILD)/views/ingress_port.lef $(foreach corner,$(HANDOFF_CORNERS),$(PORT_BUILD)/views/ingress_port_$(corner).lib)
+# The partition's timing view of a mode and corner as its view step names it:
+# the functional views keep the names that the top's flow reads.
+# $(1) mode, $(2) corner
+port_view = $(PORT_BUILD)/views/ingress_port_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+
+handoff_inputs = $(foreach level,$(PORT_BUILD) $(TOP_BUILD),$(foreach kind,odb def gds v,$(level)/final.$(kind))) \
+  $(foreach level,$(PORT_SIGNOFF) $(TOP_SIGNOFF),$(level)/report.json $(level)/parasitics/SS.spef) \
+  $(PORT_BUILD)/views/ingress_port.lef \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call port_view,$(mode),$(corner))))
 
 # $(1) level, $(2) mode
 handoff_sdc = constraints/$(1).$(2).sdc
-handoff_sections = $(foreach level,ingress_port ingress_buffer,$(foreach mode,$(HANDOFF_MODES),--section $(level)/$(mode)))
-handoff_references = $(foreach level,ingress_port ingress_buffer,$(foreach mode,$(HANDOFF_MODES),\
-  --reference $(level)/$(mode)=$(HANDOFF_WORK)/$(level)/reference.$(mode).rpt))
+handoff_levels_modes_corners = $(foreach level,ingress_port ingress_buffer,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(mode)/$(corner))))
+handoff_sections = $(foreach item,$(handoff_levels_modes_corners),--section $(item))
+handoff_references = $(foreach item,$(handoff_levels_modes_corners),--reference $(item)=$(HANDOFF_WORK)/$(word 1,$(subst /, ,$(item)))/reference.$(word 2,$(subst /, ,$(item))).$(word 3,$(subst /, ,$(item))).rpt)
+handoff_signoff = --signoff ingress_port=$(PORT_SIGNOFF)/report.json --signoff ingress_buffer=$(TOP_SIGNOFF)/report.json \
+  --explained flow/handoff_differences.txt
 
 # Settings and folders of each level's sessions. The top's sessions take the
 # partition's delivered abstract and timing views.
@@ -23,7 +36,7 @@ handoff_port_env = FLOW_SETTINGS=flow/ingress_port.tcl FLOW_BUILD=$(PORT_BUILD) 
   HANDOFF_DIR=$(HANDOFF_PORT) HANDOFF_WORK=$(HANDOFF_WORK)/ingress_port
 handoff_top_env = FLOW_SETTINGS=$(TOP_ROUTE_SETTINGS) FLOW_BUILD=$(TOP_BUILD) \
   HANDOFF_DIR=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK)/ingress_buffer \
-  PORT_LEF=$(HANDOFF_PORT)/ingress_port.lef PORT_LIB=$(HANDOFF_PORT)/ingress_port_slow.lib
+  PORT_LEF=$(HANDOFF_PORT)/ingress_port.lef PORT_LIB=$(HANDOFF_PORT)/ingress_port_func_slow.lib
 handoff_env = $(if $(filter ingress_port,$(1)),$(handoff_port_env),$(handoff_top_env))
 
 # $(1) level, $(2) mode, $(3) corner
@@ -32,10 +45,10 @@ $(call handoff_env,$(1)) MODE=$(2) MODE_SDC=$(call handoff_sdc,$(1),$(2)) CORNER
   $(call layout_stage,flow/handoff_constraints.tcl,$(HANDOFF_WORK)/$(1)/constraints.$(2).$(3).log)
 endef
 
-# $(1) level, $(2) mode
+# $(1) level, $(2) mode, $(3) corner
 define handoff_load_test
-$(call handoff_env,$(1)) MODE=$(2) REPORT=$(HANDOFF_WORK)/$(1)/load_test.$(2).rpt \
-  $(call layout_stage,flow/handoff_load.tcl,$(HANDOFF_WORK)/$(1)/load_test.$(2).log)
+$(call handoff_env,$(1)) MODE=$(2) CORNER=$(3) REPORT=$(HANDOFF_WORK)/$(1)/load_test.$(2).$(3).rpt \
+  $(call layout_stage,flow/handoff_load.tcl,$(HANDOFF_WORK)/$(1)/load_test.$(2).$(3).log)
 endef
 
 .PHONY: handoff handoff-fails
@@ -48,42 +61,54 @@ handoff:
 	mkdir -p $(HANDOFF_PORT) $(HANDOFF_TOP) $(HANDOFF_WORK)/ingress_port $(HANDOFF_WORK)/ingress_buffer
 
 # PARTITION
+# The SPEF is the extraction that the sign-off timed. The timing views are the
+# ones that the top was signed off with, each renamed by mode and corner.
 	cp $(PORT_BUILD)/final.gds $(HANDOFF_PORT)/ingress_port.gds
-	cp $(PORT_BUILD)/final.spef $(HANDOFF_PORT)/ingress_port.spef
+	cp $(PORT_SIGNOFF)/parasitics/SS.spef $(HANDOFF_PORT)/ingress_port.spef
 	cp $(PORT_BUILD)/views/ingress_port.lef $(HANDOFF_PORT)/ingress_port.lef
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(PORT_BUILD)/views/ingress_port_$(corner).lib $(HANDOFF_PORT)/;)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  view=$(PORT_BUILD)/views/ingress_port_$$([ $$mode = func ] || echo $${mode}_)$$corner.lib; \
+	  sed "0,/^library (/s/^library (.*) {/library (ingress_port_$${mode}_$${corner}) {/" $$view \
+	    > $(HANDOFF_PORT)/ingress_port_$${mode}_$${corner}.lib || exit 1; \
+	done; done
 	@$(handoff_port_env) VIEW=netlist $(call layout_stage,flow/handoff_views.tcl,$(HANDOFF_WORK)/ingress_port/netlist.log)
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_constraints,ingress_port,$(mode),$(corner)) &&)) true
 
 # TOP
 	cp $(TOP_BUILD)/final.gds $(HANDOFF_TOP)/ingress_buffer.gds
-	cp $(TOP_BUILD)/final.spef $(HANDOFF_TOP)/ingress_buffer.spef
+	cp $(TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP)/ingress_buffer.spef
 	@$(handoff_top_env) VIEW=netlist $(call layout_stage,flow/handoff_views.tcl,$(HANDOFF_WORK)/ingress_buffer/netlist.log)
 	@$(handoff_top_env) VIEW=abstract $(call layout_stage,flow/handoff_views.tcl,$(HANDOFF_WORK)/ingress_buffer/abstract.log)
 	$(PYTHON) scripts/handoff_abstract.py $(HANDOFF_WORK)/ingress_buffer/ingress_buffer.raw.lef $(HANDOFF_TOP)/ingress_buffer.lef \
 	  --layers M1 M2 M3 M4 M5 M6 M7 --pin-layers M4 M5 --strip 0.5 \
 	  --opening monitor $$(cat $(HANDOFF_WORK)/ingress_buffer/keepout.txt) --opening-layers M1 M2 M3 M4 M5 M6 \
 	  --straps $(HANDOFF_WORK)/ingress_buffer/ingress_buffer.straps --strap-layers M8 --bump-layer M9
-	@$(foreach corner,$(HANDOFF_CORNERS),$(handoff_top_env) VIEW=$(corner) \
-	  $(call layout_stage,flow/handoff_views.tcl,$(HANDOFF_WORK)/ingress_buffer/timing.$(corner).log) &&) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(handoff_top_env) VIEW=$(corner) MODE=$(mode) \
+	  MODE_SDC=$(call handoff_sdc,ingress_buffer,$(mode)) \
+	  $(call layout_stage,flow/handoff_views.tcl,$(HANDOFF_WORK)/ingress_buffer/timing.$(mode).$(corner).log) &&)) true
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_constraints,ingress_buffer,$(mode),$(corner)) &&)) true
 
 # CHECKS
 # Pins of each abstract against its DEF and its timing views, constraints
 # that stand alone, and a load of each level's delivered views in a fresh
-# session for each mode, whose report must hold every level and mode with the
-# slack that the layout has under the project's constraints.
+# session for each mode and corner. The report must hold every level, mode and
+# corner; each section repeats the slack that the layout has under the
+# project's constraints at that corner, and its worst setup and hold stand
+# within 2 ps of the sign-off's figure of the same level, mode and corner, or
+# flow/handoff_differences.txt gives the cause.
 	$(PYTHON) scripts/handoff_check.py pins --lef $(HANDOFF_PORT)/ingress_port.lef --def $(PORT_BUILD)/final.def \
-	  $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_PORT)/ingress_port_$(corner).lib) | tee $(HANDOFF_WORK)/checks.txt
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_PORT)/ingress_port_$(mode)_$(corner).lib)) \
+	  | tee $(HANDOFF_WORK)/checks.txt
 	$(PYTHON) scripts/handoff_check.py pins --lef $(HANDOFF_TOP)/ingress_buffer.lef --def $(TOP_BUILD)/final.def \
-	  $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_TOP)/ingress_buffer_$(corner).lib) | tee -a $(HANDOFF_WORK)/checks.txt
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_TOP)/ingress_buffer_$(mode)_$(corner).lib)) \
+	  | tee -a $(HANDOFF_WORK)/checks.txt
 	$(PYTHON) scripts/handoff_check.py sdc $(HANDOFF_PORT)/*.sdc $(HANDOFF_TOP)/*.sdc \
 	  --forbid $(CURDIR) --forbid $(realpath $(BUILD)) --forbid $(kit_dir) | tee -a $(HANDOFF_WORK)/checks.txt
-	@$(foreach level,ingress_port ingress_buffer,$(foreach mode,$(HANDOFF_MODES),$(call handoff_load_test,$(level),$(mode)) &&)) true
-	cat $(foreach level,ingress_port ingress_buffer,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/load_test.$(mode).rpt)) \
+	@$(foreach item,$(handoff_levels_modes_corners),$(call handoff_load_test,$(word 1,$(subst /, ,$(item))),$(word 2,$(subst /, ,$(item))),$(word 3,$(subst /, ,$(item)))) &&) true
+	cat $(foreach item,$(handoff_levels_modes_corners),$(HANDOFF_WORK)/$(word 1,$(subst /, ,$(item)))/load_test.$(word 2,$(subst /, ,$(item))).$(word 3,$(subst /, ,$(item))).rpt) \
 	  > $(HANDOFF)/load_test.rpt
 	$(PYTHON) scripts/handoff_check.py report $(HANDOFF)/load_test.rpt $(handoff_sections) $(handoff_references) \
-	  | tee -a $(HANDOFF_WORK)/checks.txt
+	  $(handoff_signoff) --table $(HANDOFF)/load_test_table.rst | tee -a $(HANDOFF_WORK)/checks.txt
 
 # MANIFEST
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --checks $(HANDOFF_WORK)/checks.txt \
@@ -93,14 +118,17 @@ handoff:
 # BAD INPUTS
 # A top build without its routed database, a delivered SDC that sources a file,
 # a partition abstract without a pin, a load test report without the top's
-# shift mode and a partition slack that the load test does not repeat must each
-# fail. They take the files of a finished make handoff.
+# capture mode at FF, a partition slack that the load test does not repeat and
+# a sign-off figure 10 ps away from the load test's must each fail. They take
+# the files of a finished make handoff.
 HANDOFF_BAD := $(BUILD)/handoff_bad
 handoff_bad_sdc = $(PYTHON) scripts/handoff_check.py sdc $(HANDOFF_BAD)/sourced.sdc
 handoff_bad_pins = $(PYTHON) scripts/handoff_check.py pins --lef $(HANDOFF_BAD)/ingress_port.lef --def $(PORT_BUILD)/final.def
 handoff_bad_report = $(PYTHON) scripts/handoff_check.py report $(HANDOFF_BAD)/load_test.rpt $(handoff_sections)
-handoff_bad_slack = $(PYTHON) scripts/handoff_check.py report $(HANDOFF)/load_test.rpt --section ingress_port/func \
-  --reference ingress_port/func=$(HANDOFF_BAD)/reference.func.rpt
+handoff_bad_slack = $(PYTHON) scripts/handoff_check.py report $(HANDOFF)/load_test.rpt --section ingress_port/func/slow \
+  --reference ingress_port/func/slow=$(HANDOFF_BAD)/reference.func.rpt
+handoff_bad_signoff = $(PYTHON) scripts/handoff_check.py report $(HANDOFF)/load_test.rpt --section ingress_port/func/fast \
+  --signoff ingress_port=$(HANDOFF_BAD)/report.json --explained flow/handoff_differences.txt
 
 # $(1) check command, $(2) log, $(3) text of the expected failure
 define handoff_expect_failure
@@ -114,13 +142,17 @@ handoff-fails:
 	@ln -s $(abspath $(PORT_BUILD)) $(HANDOFF_BAD)/build/ingress_port
 	@for kind in def gds spef v; do ln -s $(abspath $(TOP_BUILD))/final.$$kind $(HANDOFF_BAD)/build/ingress_buffer/; done
 	$(call expect_failure,handoff BUILD=$(HANDOFF_BAD)/build,$(HANDOFF_BAD)/database.log,ingress_buffer/final.odb is missing)
-	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_PORT)/ingress_port.func.sdc; } > $(HANDOFF_BAD)/sourced.sdc
+	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_PORT)/ingress_port.func.slow.sdc; } > $(HANDOFF_BAD)/sourced.sdc
 	$(call handoff_expect_failure,$(handoff_bad_sdc),$(HANDOFF_BAD)/sdc.log,line 1: sources a file)
 	@awk '/^  PIN core_clk$$/ { skip = 1 } !skip { print } /^  END core_clk$$/ { skip = 0 }' \
 	  $(HANDOFF_PORT)/ingress_port.lef > $(HANDOFF_BAD)/ingress_port.lef
 	$(call handoff_expect_failure,$(handoff_bad_pins),$(HANDOFF_BAD)/pins.log,core_clk: in the DEF)
-	@sed '/^== ingress_buffer shift$$/,$$d' $(HANDOFF)/load_test.rpt > $(HANDOFF_BAD)/load_test.rpt
-	$(call handoff_expect_failure,$(handoff_bad_report),$(HANDOFF_BAD)/report.log,ingress_buffer shift: no section)
-	@sed 's/^worst slack max .*/worst slack max 999.00/' $(HANDOFF_WORK)/ingress_port/reference.func.rpt \
+	@sed '/^== ingress_buffer capture fast$$/,$$d' $(HANDOFF)/load_test.rpt > $(HANDOFF_BAD)/load_test.rpt
+	$(call handoff_expect_failure,$(handoff_bad_report),$(HANDOFF_BAD)/report.log,ingress_buffer capture fast: no section)
+	@sed 's/^worst slack max .*/worst slack max 999.00/' $(HANDOFF_WORK)/ingress_port/reference.func.slow.rpt \
 	  > $(HANDOFF_BAD)/reference.func.rpt
 	$(call handoff_expect_failure,$(handoff_bad_slack),$(HANDOFF_BAD)/slack.log,differs from the layout)
+	@$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  f = r["checks"]["slack"]["figures"]["hold_slack_func_FF_ns"]; f["value"] += 0.010; \
+	  json.dump(r, open(sys.argv[2], "w"))' $(PORT_SIGNOFF)/report.json $(HANDOFF_BAD)/report.json
+	$(call handoff_expect_failure,$(handoff_bad_signoff),$(HANDOFF_BAD)/signoff.log,ingress_port func fast: hold differs from the sign-off)

@@ -60,26 +60,30 @@ if {$view eq "netlist"} {
   close $file
 } else {
   # TIMING VIEW
-  # One corner a session, so that every view keeps its own clock-to-output.
-  # The driving cells of the functional constraints are stood down while they
-  # are read, because the timing model would count the clock port's driver into
-  # every arc. A partition's view of the same corner stands in for each
-  # partition.
+  # One mode and one corner a session, so that every view keeps its own
+  # clock-to-output and the arcs of its own case analysis. The driving cells of
+  # the mode's constraints are stood down while they are read, because the
+  # timing model would count the clock port's driver into every arc. The
+  # partition's delivered view of the same mode and corner stands in for each
+  # partition, and the parasitics are the delivered SPEF, the sign-off's
+  # extraction.
+  set mode $::env(MODE)
+  set name ${design}_${mode}_$view
   set corner_tag [dict get {slow _SS_ typical _TT_ fast _FF_} $view]
   set libs [lmap lib $slow_libs {string map [list _SS_ $corner_tag] $lib}]
-  set libs [concat $libs [lmap lib $macro_libs {string map [list _slow.lib _$view.lib] $lib}]]
+  set libs [concat $libs [lmap lib $macro_libs {string map [list _func_slow.lib _${mode}_$view.lib] $lib}]]
   foreach lib $libs {
     read_liberty $lib
   }
   read_db $build_dir/final.odb
   set ::clock_tree_built 1
-  rename set_driving_cell functional_set_driving_cell
+  rename set_driving_cell mode_set_driving_cell
   proc set_driving_cell {args} {}
-  read_sdc $func_sdc
+  read_sdc $::env(MODE_SDC)
   rename set_driving_cell {}
-  rename functional_set_driving_cell set_driving_cell
+  rename mode_set_driving_cell set_driving_cell
   set_propagated_clock [all_clocks]
-  read_spef $build_dir/final.spef
-  report_checks -path_delay min_max -group_path_count 1 > $work_dir/${design}_$view.checks.rpt
-  write_timing_model -library_name ${design}_$view $handoff_dir/${design}_$view.lib
+  read_spef $handoff_dir/$design.spef
+  report_checks -path_delay min_max -group_path_count 1 > $work_dir/$name.checks.rpt
+  write_timing_model -library_name $name $handoff_dir/$name.lib
 }

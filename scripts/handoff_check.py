@@ -294,6 +294,41 @@ def figures_of(text):
     return figures
 
 
+CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+SIGNOFF_TOLERANCE_PS = 2.0
+
+
+def signoff_figures(path):
+    """{(mode, corner): {"setup": ps, "hold": ps}} from a sign-off report."""
+    import json
+
+    with open(path) as file:
+        report = json.load(file)
+    figures = report["checks"]["slack"]["figures"]
+    found = {}
+    for name, figure in figures.items():
+        match = re.fullmatch(r"(setup|hold)_slack_(\w+)_(SS|TT|FF)_ns", name)
+        if match:
+            kind, mode, corner = match.groups()
+            found.setdefault((mode, corner), {})[kind] = float(figure["value"]) * 1000.0
+    return found
+
+
+def read_explained(path):
+    """{(level, mode, corner, kind): cause} of the differences that have a written cause."""
+    causes = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split(None, 4)
+            if len(words) < 5 or words[3] not in ("setup", "hold"):
+                raise ValueError(f"{path}:{number}: not 'LEVEL MODE CORNER setup|hold cause'")
+            causes[tuple(words[:4])] = words[4]
+    return causes
+
+
 def check_report(args):
     try:
         with open(args.report) as report:
@@ -304,20 +339,37 @@ def check_report(args):
     sections = {}
     current = None
     for line in text.split("\n"):
-        match = re.match(r"^== (\S+) (\S+)$", line)
+        match = re.match(r"^== (\S+) (\S+) (\S+)$", line)
         if match:
-            current = (match.group(1), match.group(2))
+            current = match.groups()
             sections[current] = []
         elif current:
             sections[current].append(line)
     references = dict(item.split("=", 1) for item in args.reference)
-
     status = 0
+    signoff = {}
+    for item in args.signoff:
+        level, path = item.split("=", 1)
+        try:
+            signoff[level] = signoff_figures(path)
+        except (OSError, ValueError, KeyError) as error:
+            print(f"load test: sign-off figures of {level} ({path}): {error}: FAIL")
+            status = 1
+    causes = {}
+    if args.explained:
+        try:
+            causes = read_explained(args.explained)
+        except (OSError, ValueError) as error:
+            print(f"load test: {error}: FAIL")
+            status = 1
+
+    rows = []
     for item in args.section:
-        level, mode = item.split("/")
-        lines = sections.get((level, mode))
+        level, mode, corner = item.split("/")
+        name = f"{level} {mode} {corner}"
+        lines = sections.get((level, mode, corner))
         if lines is None:
-            print(f"load test: {level} {mode}: no section: FAIL")
+            print(f"load test: {name}: no section: FAIL")
             status = 1
             continue
         body = "\n".join(lines)
@@ -325,29 +377,73 @@ def check_report(args):
         paths = len(re.findall(r"slack \((MET|VIOLATED)\)", body))
         missing = [key for key in ("setup", "hold", "tns") if key not in figures]
         if missing or not paths:
-            print(f"load test: {level} {mode}: no {', '.join(missing) or 'path report'}: FAIL")
+            print(f"load test: {name}: no {', '.join(missing) or 'path report'}: FAIL")
             status = 1
             continue
-        summary = (f"setup {figures['setup']:+.2f} ps, hold {figures['hold']:+.2f} ps, tns {figures['tns']:.2f} ps, "
-                   f"{paths} paths")
+        summary = f"setup {figures['setup']:+.2f} ps, hold {figures['hold']:+.2f} ps, tns {figures['tns']:.2f} ps"
+        verdict = "PASS"
+        notes = []
+        if figures["setup"] < 0 or figures["hold"] < 0:
+            notes.append("negative slack")
+            verdict = "FAIL"
         if item in references:
             try:
                 with open(references[item]) as reference:
                     expected = figures_of(reference.read())
             except OSError as error:
-                print(f"load test: {level} {mode}: {error}: FAIL")
+                print(f"load test: {name}: {error}: FAIL")
                 status = 1
                 continue
             apart = [key for key in ("setup", "hold", "tns")
                      if key not in expected or abs(expected[key] - figures[key]) > args.tolerance]
             if apart:
                 wanted = ", ".join(f"{key} {expected.get(key, 'none')}" for key in apart)
-                print(f"load test: {level} {mode}: {summary}; differs from the layout with the project's "
-                      f"constraints ({wanted}): FAIL")
-                status = 1
-                continue
-            summary += ", as the layout with the project's constraints"
-        print(f"load test: {level} {mode}: loaded and timed, {summary}: PASS")
+                notes.append(f"differs from the layout with the project's constraints ({wanted})")
+                verdict = "FAIL"
+            else:
+                notes.append("as the layout with the project's constraints")
+        row = [level, mode, CORNER_NAMES[corner], figures["setup"], None, figures["hold"], None, ""]
+        if level in signoff:
+            reference = signoff[level].get((mode, CORNER_NAMES[corner]))
+            if reference is None or "setup" not in reference or "hold" not in reference:
+                notes.append(f"the sign-off report has no figures of {mode} at {CORNER_NAMES[corner]}")
+                verdict = "FAIL"
+            else:
+                row[4], row[6] = reference["setup"], reference["hold"]
+                for kind in ("setup", "hold"):
+                    difference = figures[kind] - reference[kind]
+                    cause = causes.get((level, mode, corner, kind))
+                    if abs(difference) > SIGNOFF_TOLERANCE_PS:
+                        if cause is None:
+                            notes.append(f"{kind} differs from the sign-off by {difference:+.2f} ps "
+                                         f"({reference[kind]:+.2f} ps) and no cause is written")
+                            verdict = "FAIL"
+                        else:
+                            notes.append(f"{kind} {difference:+.2f} ps from the sign-off: {cause}")
+                            row[7] = cause
+                    else:
+                        notes.append(f"{kind} within {SIGNOFF_TOLERANCE_PS:.0f} ps of the sign-off")
+                        if cause is not None:
+                            row[7] = f"(written cause no longer needed) {cause}"
+        if verdict == "FAIL":
+            status = 1
+            for note in notes:
+                if "differs from the" in note and "by" in note:
+                    print(f"load test: {level} {mode} {corner}: {note.split(' by ')[0]}")
+        rows.append(row)
+        print(f"load test: {name}: loaded and timed, {'; '.join([summary] + notes)}: {verdict}")
+
+    if args.table:
+        with open(args.table, "w") as table:
+            table.write("Load test against the sign-off (worst slack, ps)\n")
+            table.write("=================================================\n\n")
+            table.write(".. list-table::\n   :header-rows: 1\n\n")
+            header = ["level", "mode", "corner", "setup", "sign-off setup", "hold", "sign-off hold", "cause of a difference"]
+            table.write("   * - " + "\n     - ".join(header) + "\n")
+            for row in rows:
+                cells = [row[0], row[1], row[2]] + [
+                    "" if value is None else f"{value:+.2f}" for value in row[3:7]] + [row[7]]
+                table.write("   * - " + "\n     - ".join(cell if cell else " " for cell in cells) + "\n")
     return status
 
 
@@ -361,12 +457,17 @@ def main():
     sdc = commands.add_parser("sdc", help="constraints that stand alone")
     sdc.add_argument("sdc", nargs="+")
     sdc.add_argument("--forbid", action="append", default=[], help="a path that must not appear")
-    report = commands.add_parser("report", help="a load test report with a section for each level and mode")
+    report = commands.add_parser("report", help="a load test report with a section for each level, mode and corner")
     report.add_argument("report")
-    report.add_argument("--section", action="append", required=True, metavar="LEVEL/MODE")
-    report.add_argument("--reference", action="append", default=[], metavar="LEVEL/MODE=FILE",
+    report.add_argument("--section", action="append", required=True, metavar="LEVEL/MODE/CORNER")
+    report.add_argument("--reference", action="append", default=[], metavar="LEVEL/MODE/CORNER=FILE",
                         help="slack of the same mode on the layout, which the section must repeat")
     report.add_argument("--tolerance", type=float, default=0.05, help="ps")
+    report.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT",
+                        help="the sign-off's report.json, whose setup and hold figures of each mode and corner "
+                             "the section must come within 2 ps of, unless --explained gives the cause")
+    report.add_argument("--explained", help="file of written causes: LEVEL MODE CORNER setup|hold cause")
+    report.add_argument("--table", help="reStructuredText table of the comparison")
     args = parser.parse_args()
     check = {"pins": check_pins, "sdc": check_sdc, "report": check_report}[args.command]
     sys.exit(check(args))

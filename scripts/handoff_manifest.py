@@ -8,6 +8,28 @@ from pathlib import Path
 
 LEVELS = ("ingress_port", "ingress_buffer")
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+MODES = ("func", "shift", "capture")
+
+# Which delivered view serves which analysis at the chip level.
+USES = [
+    ("functional setup and hold of the chip",
+     "ingress_buffer_func_slow.lib for setup, ingress_buffer_func_fast.lib for hold, "
+     "ingress_buffer_func_typical.lib for power and typical timing; ingress_buffer.func.CORNER.sdc for the "
+     "block's own budgets"),
+    ("scan shift at the chip level (test_mode and scan_en high)",
+     "ingress_buffer_shift_*.lib, whose arcs hold the scan ports against scan_clk and each reset pin past its "
+     "synchronizer; ingress_buffer.shift.CORNER.sdc"),
+    ("the capture cycle (test_mode high, scan_en low)",
+     "ingress_buffer_capture_*.lib and ingress_buffer.capture.CORNER.sdc: setup at SS, hold at FF"),
+    ("the block timed as a netlist (flat)",
+     "ingress_buffer.v and ingress_port.v with ingress_buffer.spef and ingress_port.spef read under each "
+     "partition instance, and the mode's ingress_buffer SDC"),
+    ("timing of one partition alone, or the top with partitions as macros",
+     "ingress_port_MODE_CORNER.lib and ingress_port.lef of the same mode and corner for all eight "
+     "partitions; the top's sign-off itself read the func models in every mode"),
+    ("physical integration: placement, routing, DRC and LVS",
+     "ingress_buffer.lef, ingress_buffer.gds and ingress_buffer.pg.v"),
+]
 
 ROUTED = {
     "ingress_port": "the partition's routing stage (flow/route.tcl)",
@@ -27,32 +49,37 @@ def describe(level, name, sdcs):
                     "scripts/abstract_pins.py), written from the routed database.")
         return ("Abstract written from the routed database (flow/handoff_views.tcl) and closed layer by "
                 "layer by scripts/handoff_abstract.py, with the supply straps and bumps as supply pins.")
-    match = re.fullmatch(rf"{level}_(slow|typical|fast)\.lib", name)
+    match = re.fullmatch(rf"{level}_(func|shift|capture)_(slow|typical|fast)\.lib", name)
     if match:
-        corner = match.group(1)
+        mode, corner = match.groups()
         if level == "ingress_port":
-            return (f"Copy of the partition's timing model at {CORNERS[corner]} from its view step "
-                    "(flow/views.tcl), one corner a session, from constraints/ingress_port.views.sdc "
-                    "(the functional constraints without driving cells) and the routed SPEF.")
-        return (f"Timing model at {CORNERS[corner]} (flow/handoff_views.tcl), one corner a session, from "
-                f"{sdcs[(level, 'func')]} with its driving cells stood down, the routed SPEF and the "
-                f"partition's model at {CORNERS[corner]} for each partition.")
+            source = ("flow/views.tcl, ingress_port_" + ("" if mode == "func" else f"{mode}_") + f"{corner}.lib")
+            return (f"Copy of the partition's timing model of {mode} at {CORNERS[corner]} from its view step "
+                    f"({source}), with the library renamed; one mode and corner a session, from "
+                    f"{sdcs[(level, mode)]} with its driving cells stood down and the routed SPEF of the "
+                    "partition's flow. The top's sign-off read the func models.")
+        return (f"Timing model of {mode} at {CORNERS[corner]} (flow/handoff_views.tcl), one mode and corner a "
+                f"session, from {sdcs[(level, mode)]} with its driving cells stood down, the delivered SPEF and the "
+                f"partition's delivered model of {mode} at {CORNERS[corner]} for each partition.")
     if name == f"{level}.v":
         return "Netlist written from the routed database (flow/handoff_views.tcl), fill and taps left out."
     if name == f"{level}.pg.v":
         return ("Netlist with supply connections, written from the routed database (flow/handoff_views.tcl), "
                 "fill and taps left out.")
     if name == f"{level}.spef":
-        return f"Copy of final.spef, extracted by {routed} with the kit's rules."
-    match = re.fullmatch(rf"{level}\.(\w+)\.sdc", name)
+        return (f"Copy of the sign-off's extraction of the routed layout from {routed} (build/signoff/{level}/"
+                "parasitics), the parasitics that the sign-off timed at every corner.")
+    match = re.fullmatch(rf"{level}\.(\w+)\.(slow|typical|fast)\.sdc", name)
     if match and (level, match.group(1)) in sdcs:
-        return (f"Constraints of the mode as applied (flow/handoff_constraints.tcl): "
-                f"{sdcs[(level, match.group(1))]} read on the routed database and SPEF at SS with "
-                "propagated clocks, then written out with every number and reference pin resolved.")
+        mode, corner = match.groups()
+        return (f"Constraints of {mode} at {CORNERS[corner]} as applied (flow/handoff_constraints.tcl): "
+                f"{sdcs[(level, mode)]} read on the routed database and the delivered SPEF at "
+                f"{CORNERS[corner]} with propagated clocks, then written out with every number and "
+                "reference pin resolved.")
     match = re.fullmatch(rf"{level}\.(\w+)\.arrivals\.txt", name)
     if match and (level, match.group(1)) in sdcs:
-        return (f"Clock arrivals that the port delays of {level}.{match.group(1)}.sdc count from: the mean "
-                "at the level's registers and the reference pin's own, at SS, TT and FF "
+        return (f"Clock arrivals that the port delays of {level}.{match.group(1)}.CORNER.sdc count from: "
+                "the mean at the level's registers and the reference pin's own, at SS, TT and FF "
                 "(flow/handoff_constraints.tcl).")
     return None
 
@@ -134,11 +161,20 @@ def main():
             rows.append((f"{level}/{name}", (folder / name).stat().st_size, how))
     report = args.handoff / "load_test.rpt"
     rows.append(("load_test.rpt", report.stat().st_size,
-                 "Load test (flow/handoff_load.tcl): for each level and mode, a fresh session reads the kit's "
-                 "LEFs and SS Liberty, the delivered abstract, SS timing model, netlist, SPEF and constraints "
-                 "(the top also the partition's delivered abstract and SS model) and reports timing at SS."))
+                 "Load test (flow/handoff_load.tcl): for each level, mode and corner, a fresh session reads the "
+                 "kit's LEFs and the corner's Liberty, the delivered abstract, timing model of the mode and corner, "
+                 "netlist, SPEF and the mode's constraints (the top also the partition's delivered abstract and "
+                 "model of the same mode and corner) and reports timing."))
+    table = args.handoff / "load_test_table.rst"
+    rows.append(("load_test_table.rst", table.stat().st_size,
+                 "The load test's worst setup and hold of each level, mode and corner beside the sign-off's "
+                 "figures of the same (scripts/handoff_check.py), with the written cause of any difference over "
+                 "2 ps (flow/handoff_differences.txt)."))
     for level in LEVELS:
-        for name in (f"{level}.lef", f"{level}_slow.lib", f"{level}.v", f"{level}.spef"):
+        names = [f"{level}.lef", f"{level}.v", f"{level}.spef"]
+        names += [f"{level}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+        names += [f"{level}.{mode}.{corner}.sdc" for mode in MODES for corner in CORNERS]
+        for name in names:
             if not (args.handoff / level / name).is_file():
                 raise SystemExit(f"{args.handoff / level / name}: missing")
 
@@ -154,7 +190,8 @@ def main():
             f"corner, and for ASAP7 takes all three from the one set of extraction rules that the kit has. "
             f"The kit's rules file ({args.rules.name}) holds {models} model, which is the only one that the "
             f"layout tool's extraction can choose, so a file for each corner would repeat the same values. "
-            f"Each SPEF is the flow's own extraction of the routed database with those rules.")
+            f"Each SPEF is the sign-off's own extraction of the routed database with those rules, with its "
+            f"resistance of each via layer, and serves every corner.")
     else:
         parasitics = (
             f"The kit's rules file ({args.rules.name}) holds {models} models, and each SPEF is the flow's "
@@ -186,6 +223,11 @@ def main():
               "   * - file", "     - bytes", "     - how it was made"]
     for name, size, how in rows:
         lines += [f"   * - ``{name}``", f"     - {size:,}", f"     - {how}"]
+    lines += ["", "Which view serves which analysis", "--------------------------------", "",
+              ".. list-table::", "   :header-rows: 1", "   :widths: 35 65", "",
+              "   * - chip-level analysis", "     - views"]
+    for use, views in USES:
+        lines += [f"   * - {use}", f"     - {views}"]
     lines += ["", "Notes", "-----", ""]
     lines += [f"* {parasitics}", ""]
     lines += [f"* The memory macros (fakeram_256x128 at the top, fakeregfile_32x46 in the partition) have no "
@@ -193,8 +235,9 @@ def main():
     lines += [f"* {text}" for text in abstracts]
     lines += ["", "* The timing models leave out path exceptions given with -through or -to, so they can be "
               "tighter than the layout.", "",
-              "* The load test times each level at SS alone, hold included, from the delivered files. Its "
-              "figures show that the views load and agree with the layout, and are no sign-off figures.", ""]
+              "* The load test times each level, mode and corner from the delivered files, and its worst setup "
+              "and hold stand beside the sign-off's in load_test_table.rst. Its figures show that the views "
+              "load and agree with the sign-off, and are no sign-off figures.", ""]
     lines += ["Checks", "------", "", "::", ""] + [f"   {line}" for line in checks] + [""]
 
     manifest = args.handoff / "MANIFEST.rst"
