@@ -26,12 +26,12 @@ ingress_port,cell_area_um2,2295.02
 ingress_port,core_area_um2,3965.76
 ingress_port,die_area_um2,3965.76
 ingress_port,excepted_endpoints,42
-ingress_port,exceptions,15
+ingress_port,exceptions,17
 ingress_port,hold_slack_ns,0.007229
 ingress_port,max_delays_ns,0.94118
 ingress_port,period_ns,0.94118
 ingress_port,power_mw,16.8629
 ingress_port,setup_slack_ns,0.05019
 ingress_port,synth_cells,13648
-ingress_port,timed_endpoints,15381
+ingress_port,timed_endpoints,23071
 ingress_port,wire_length_um,76432.1
