@@ -8,14 +8,14 @@ ingress_buffer,cell_area_um2,10247.8
 ingress_buffer,core_area_um2,114555
 ingress_buffer,die_area_um2,115200
 ingress_buffer,excepted_endpoints,320
-ingress_buffer,exceptions,22
+ingress_buffer,exceptions,24
 ingress_buffer,hold_slack_ns,0.008643
 ingress_buffer,max_delays_ns,0.94118
 ingress_buffer,period_ns,0.94118
 ingress_buffer,power_mw,258.277
 ingress_buffer,setup_slack_ns,0.052624
 ingress_buffer,synth_cells,38668
-ingress_buffer,timed_endpoints,46438
+ingress_buffer,timed_endpoints,69656
 ingress_buffer,wire_length_um,1.76571e+06
 ingress_port,bench_conflict_drops,0
 ingress_port,bench_cycles,9049
