@@ -219,7 +219,7 @@ extracted parasitics and both levels loaded flat (run 040):
    * - ``scan_clk``
      - west, y 225.66 um
      - 10 ns
-     - ``shift`` only
+     - ``shift`` and ``capture`` only
 
 Core-clock skew is 79 ps over the 35,402 unscheduled core flops of both levels, against
 100 ps, and MAC-clock skew is 6 ps, against 80 ps. The top's flops and the SRAM clock pins
@@ -238,22 +238,28 @@ partition pin    SS            TT            FF
 The port budgets of the Specification (section Clocks) count from the mean arrival of
 each clock at the block's registers, not from its pin. The block was timed with a
 ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. The delivered
-constraints write each port delay from a reference register whose clock arrival stands
-nearest that mean at SS (the files ``*.arrivals.txt`` of the hand-off give every corner).
-On the routed top of run 041, from the clock pin:
+constraints of each corner write each port delay from the reference register whose
+clock arrival stands nearest that corner's mean; the files ``*.arrivals.txt`` of the
+hand-off name the register of each clock, mode and corner. On the routed top of
+release 1.0.1, with the sign-off's extraction, the means from the clock pin are:
 
-=============== ============================================== ======= ======= =======
-clock           reference register                             SS      TT      FF
-=============== ============================================== ======= ======= =======
-``core_clk``    ``u_packet_buffer.g_group[1].write_data[75]``  296 ps  233 ps  200 ps
-``apb_clk``     ``u_apb_slave.req_wdata[11]``                  183 ps  141 ps  119 ps
-``scan_clk``    ``u_packet_buffer.g_group[1].write_data[70]``  570 ps  451 ps  389 ps
-=============== ============================================== ======= ======= =======
+=============== =========== ======= ======= =======
+clock           mode        SS      TT      FF
+=============== =========== ======= ======= =======
+``core_clk``    ``func``    293 ps  233 ps  201 ps
+``apb_clk``     ``func``    184 ps  141 ps  119 ps
+``scan_clk``    test modes  572 ps  455 ps  394 ps
+=============== =========== ======= ======= =======
 
 The MAC ports of the top count from their MAC clock's pin, since the top has no register
-on a MAC clock. The partition's ports count from ``u_classifier.dscp[1]`` on
-``core_clk`` (129, 98 and 82 ps at SS, TT and FF) and ``u_mac_rx.in_data[23]`` on
-``mac_rx_clk`` (84, 63 and 53 ps).
+on a MAC clock. The partition's ports count from its own registers: 128, 98 and 82 ps
+after its ``core_clk`` pin at SS, TT and FF, and 84, 64 and 53 ps after ``mac_rx_clk``.
+
+A timer reads a port delay given against a reference register at that register's clock
+arrival. For the setup check of an output the sign-off counts from the register's late
+arrival, and the hand-off's load test from its early arrival with the credit for the
+clock path that the two registers share, which is up to 34 ps tighter where an output
+is the worst path (run 042; ``flow/handoff_differences.txt``).
 
 The only scheduled offsets are at the 16 SRAM clock pins, 40 ps before the mean of the
 unscheduled core flops, for the read data (Clock schedule). In run 040 they landed 36 to
@@ -321,8 +327,16 @@ chains              flops of                       clock in func   flops per cha
 
 The longest chain has 844 flops, so a load takes 844 cycles of ``scan_clk``, 8.44 us at
 its 10 ns period. The shift constraints give the tester 30% of the period on either side
-of every data pin (3 ns). Only the modes ``func`` and ``shift`` are timed, and a capture
-cycle (``test_mode`` high, ``scan_en`` low) is not.
+of every data pin (3 ns).
+
+The capture cycle (``test_mode`` high, ``scan_en`` low, every clock mux passing
+``scan_clk``) is timed as the mode ``capture`` at both levels and flat, with the shift
+mode's period, uncertainties and tester shares. It excludes no path: the Gray pointers,
+the FIFO's reset handshake, the MAC reset past its synchronizer and the bridge's
+handshake and held data are timed from one ``scan_clk`` edge to the next, and all meet
+hold at FF (figures in the README, run 043). Pattern generation therefore need not mask
+any flop for timing; a capture may launch and capture across the former clock domains
+in the same pulse.
 
 Inside the block ``scan_clk`` reaches each partition at its two clock pins, ``core_clk``
 and ``mac_rx_clk``. The Specification (section Partition interface) sets the budget
@@ -343,7 +357,12 @@ On the routed top of run 040 the MAC pin comes 29 to 34 ps after the core pin at
 same trunk up to the band. The tester's reference is the mean arrival of ``scan_clk`` at
 all registers, which the core flops set, so the partition's MAC inputs count from its
 core pin in shift. In ``test_mode`` each MAC reset pin reaches the MAC-side flops past its
-synchronizer, and a delay cell at each partition's reset pin keeps that path's hold.
+synchronizer. The partition's functional timing view has no arc for that path, and its
+shift and capture views have (see Hand-off views). A delay cell at each partition's
+reset pin keeps that path's hold, and ``u_port_0`` and ``u_port_1``, whose MAC pins take
+``scan_clk`` latest, have two: the second was added on the finished layout (run 042),
+where the top timed with the partition's shift view missed hold at those two pins by
+11 ps at FF, counted from the tester's reference at the top's own registers.
 
 PFC status
 ----------
@@ -367,22 +386,58 @@ Hand-off views
 --------------
 
 ``make handoff``, after ``make signoff``, writes the views of both levels from their
-routed databases into ``build/handoff``, with a manifest (``MANIFEST.rst``) that names
-each file, how it was made and the commit it was built from:
+routed databases and the sign-off's extraction into ``build/handoff``, with a manifest
+(``MANIFEST.rst``) that names each file, how it was made and the commit it was built
+from:
 
 * GDS of each level, the top's with its partitions and macros merged
 * LEF abstracts of both levels, with the pins, the obstructions by layer and the supply
   pins
-* Liberty at SS, TT and FF of each level, each written in a session of its own from the
-  constraints without driving cells
+* Liberty of each level for ``func``, ``shift`` and ``capture`` at SS, TT and FF, named
+  ``LEVEL_MODE_CORNER.lib``, each written in a session of its own from that mode's
+  constraints without driving cells; the partition's are the views that the top was
+  built and signed off with
 * gate-level netlists of each level, with and without supply connections
-* SPEF of each level, from the one set of extraction rules that sign-off uses
-* constraints of each level for ``func`` and ``shift`` that stand alone, every number
-  and reference pin written out, with the arrival files above
+* SPEF of each level: the sign-off's own extraction of the routed layout, which it
+  timed at every corner
+* constraints of each level for ``func``, ``shift`` and ``capture`` at SS, TT and FF
+  (``LEVEL.MODE.CORNER.sdc``) that stand alone, every number and reference pin written
+  out, with the arrival files above
 
-The hand-off loads the top's LEF, Liberty, netlist and constraints, and the partition's,
-in a fresh session of the layout tool and reports timing on each mode (release run
-041's record).
+Which view serves which analysis at the chip level:
+
+======================================= ===============================================
+analysis                                views
+======================================= ===============================================
+functional setup and hold               ``ingress_buffer_func_slow.lib`` (setup),
+                                        ``ingress_buffer_func_fast.lib`` (hold),
+                                        ``ingress_buffer.func.CORNER.sdc``
+power and typical timing                ``ingress_buffer_func_typical.lib``
+scan shift                              ``ingress_buffer_shift_*.lib``,
+                                        ``ingress_buffer.shift.CORNER.sdc``
+capture cycle                           ``ingress_buffer_capture_*.lib`` (setup at SS,
+                                        hold at FF),
+                                        ``ingress_buffer.capture.CORNER.sdc``
+the block as a netlist (flat)           both netlists, both SPEFs (the partition's under
+                                        each ``u_port_N``), the mode's top constraints
+a partition alone, or the top with      ``ingress_port_MODE_CORNER.lib`` of the mode
+partitions as macros                    being timed, and ``ingress_port.lef``
+placement, routing, DRC, LVS            ``ingress_buffer.lef``, ``ingress_buffer.gds``,
+                                        ``ingress_buffer.pg.v``
+======================================= ===============================================
+
+Only the test views carry each partition's MAC reset arc past its synchronizer
+(Specification, Partition interface). The top's own sign-off reads the functional
+partition view in every mode, since it takes one view a corner for a hardened block;
+those paths are timed by the flat timing, by the layout stage that pads the MAC reset
+pins and by the load test below.
+
+The hand-off loads each level's delivered LEF, Liberty, netlist, SPEF and constraints,
+the top with the partition's delivered views of the same mode and corner, in a fresh
+session of the layout tool for every mode at SS, TT and FF, 18 sessions in all, and
+puts each worst setup and hold beside the sign-off's figure of the same level, mode
+and corner (``load_test_table.rst`` in the hand-off). A difference of more than 2 ps
+fails the hand-off unless ``flow/handoff_differences.txt`` gives its cause.
 
 Estimates
 ---------

@@ -20,7 +20,7 @@ recomputed from the first synthesis.
 item                      name
 ========================= ===============================================================
 levels                    ``ingress_port`` (partition), ``ingress_buffer`` (top)
-modes                     ``func``, ``shift``
+modes                     ``func``, ``shift``, ``capture``
 clocks, top               ``core_clk``, ``mac0_rx_clk`` to ``mac7_rx_clk``, ``apb_clk``,
                           ``scan_clk``
 clocks, partition         ``core_clk``, ``mac_rx_clk``
@@ -247,7 +247,7 @@ clock             period     uncertainty insertion and skew (limits of this spec
                                          100 ps over unscheduled flops of both levels
 ``macN_rx_clk``   2.5597 ns  60 / 8 ps   insertion at most 600 ps, skew at most 80 ps
 ``apb_clk``       10 ns      200 / 8 ps
-``scan_clk``      10 ns      200 / 8 ps  ``shift`` mode only
+``scan_clk``      10 ns      200 / 8 ps  ``shift`` and ``capture`` modes only
 ================= ========== =========== ==================================================
 
 The MAC period is that of 390.625 MHz plus 100 ppm.
@@ -276,8 +276,8 @@ carries the 218 ps access, up to 150 ps more. Each offset is realized within 15 
 schedule after routing and is listed in the skew schedule with its path group and reason.
 
 A clock mux behind the ``clock_mux`` wrapper sits at the top beside each clock pin and
-selects ``scan_clk`` while ``test_mode`` is high. In ``shift`` both partition clock ports
-carry ``scan_clk``.
+selects ``scan_clk`` while ``test_mode`` is high. In ``shift`` and ``capture`` both
+partition clock ports carry ``scan_clk``.
 
 In ``shift`` the core tree carries ``scan_clk`` from the core clock mux, which takes it
 from the ``scan_clk`` pin by a trunk of repeaters along the west and south edges. Each
@@ -301,26 +301,42 @@ Partition interface
 -------------------
 
 The ports and handshakes of ``ingress_port`` are in the Interface note, section Partition
-ports. In ``shift`` its two clock pins carry the same clock, and the partition is timed
-to a budget for the difference between them.
+ports. In ``shift`` and ``capture`` its two clock pins carry the same clock, and the
+partition is timed to a budget for the difference between them.
 
-Scan-clock budget. In ``shift`` the top brings ``scan_clk`` to a partition's ``core_clk``
-and ``mac_rx_clk`` pins. At every corner the arrival at ``mac_rx_clk`` may be up to 50 ps
-before or after the arrival at ``core_clk``.
+Scan-clock budget. In ``shift`` and ``capture`` the top brings ``scan_clk`` to a
+partition's ``core_clk`` and ``mac_rx_clk`` pins. At every corner the arrival at
+``mac_rx_clk`` may be up to 50 ps before or after the arrival at ``core_clk``.
 
-* The partition's shift constraints hold its timing to that difference. Each pin has a
-  clock of its own with the same edges, and 50 ps of uncertainty stands between the two
-  in both directions, on top of the 8 ps hold and 200 ps setup uncertainty of
-  ``scan_clk``.
+* The partition's shift and capture constraints hold its timing to that difference.
+  Each pin has a clock of its own with the same edges, and 50 ps of uncertainty stands
+  between the two in both directions, on top of the 8 ps hold and 200 ps setup
+  uncertainty of ``scan_clk``.
 * The tester drives the MAC inputs on the top's ``scan_clk``, at the mean arrival of
-  the top's scan clock, which the partitions' core flops set. In ``shift`` the
-  partition's MAC inputs therefore count from the core pin's clock, and the MAC-side
-  flops behind them close hold against the budget. Only scan chain 0, which runs on the
-  MAC clock, counts from the MAC pin.
-* The top meets it by structure. In ``shift`` both pins of a partition take ``scan_clk``
-  through the core clock's trunk, which ends beside each partition. The MAC pin's clock
-  mux takes its test clock from that trunk's tap rather than from a separate run from the
-  ``scan_clk`` pin, so the two paths share everything but the last tap to each pin.
+  the top's scan clock, which the partitions' core flops set. In ``shift`` and
+  ``capture`` the partition's MAC inputs therefore count from the core pin's clock, and
+  the MAC-side flops behind them close hold against the budget. Only scan chain 0,
+  which runs on the MAC clock, counts from the MAC pin.
+* The top meets it by structure. In ``shift`` and ``capture`` both pins of a partition
+  take ``scan_clk`` through the core clock's trunk, which ends beside each partition.
+  The MAC pin's clock mux takes its test clock from that trunk's tap rather than from a
+  separate run from the ``scan_clk`` pin, so the two paths share everything but the last
+  tap to each pin.
+
+Timing views by mode. The partition has a timing view of each mode (``func``, ``shift``,
+``capture``) at SS, TT and FF, each written in a session of its own from that mode's
+constraints without their driving cells. The top's own flow and its sign-off take one
+view a corner for a hardened block, the functional one, in every mode; the sign-off's
+configuration reads no view by mode (run 042). The test views differ from the
+functional one only at each MAC reset pin: with ``test_mode`` high the reset passes the
+partition's synchronizer and reaches the MAC-side flops, so the test views hold a hold
+check there and a setup check into those flops, where the functional view has a setup
+check into the synchronizer's first stage and no hold check. At the top the paths from
+``macN_rx_rst_n`` through ``u_port_N/mac_rx_rst_n`` into the MAC-side flops, setup and
+hold in ``shift`` and ``capture``, are therefore timed only by the flat timing of both
+levels (``make flat-timing``), by the stage that pads the MAC reset pins, which reads
+the partition's shift view, and by the hand-off's load test, which reads the delivered
+view of each mode. The minimum-period arcs of the clock pins follow each mode's period.
 
 Resets
 ------
@@ -477,6 +493,17 @@ Clock gates are ``ICGx1`` behind the ``clock_gate`` wrapper, with the test enabl
 ``scan_en``. They gate the staging and assembly registers, the group write and lane
 registers, the metadata rows, the configuration banks and the counters. The macros are
 not on the chains.
+
+Three modes are timed. ``func`` holds ``test_mode`` and ``scan_en`` low. ``shift`` holds
+both high, so that every flop takes its scan input on ``scan_clk``. ``capture`` is the
+capture cycle of a scan test: ``test_mode`` high and ``scan_en`` low, every clock mux
+passing ``scan_clk``, so that every flop takes its functional input. In capture the
+paths between the clock domains of ``func``, the FIFO's Gray pointers and reset
+handshake in each partition and the bridge's handshake and held data at the top, become
+timed paths from one ``scan_clk`` edge to the next, between clock pins that the
+scan-clock budget lets differ, and the SRAM clock offsets still apply. Capture takes the
+shift mode's period and uncertainties, is timed at SS for setup and at FF for hold at
+each level and flat across the hierarchy, and excludes no path (run 042).
 
 Sizes and margins
 -----------------
