@@ -58,4 +58,8 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 040  ingress_buffer sign-off       5        +52.6     0        +8.6     0.9%     0     n/a       SIGNOFF PASS, recorded; own checks pass
 041  ingress_port   sign-off       5        +50.2     0        +7.2     0        0     2,295     SIGNOFF PASS, release 1.0 (lock passed)
 041  ingress_buffer sign-off       5        +52.6     0        +8.6     n/a      0     n/a       SIGNOFF PASS, release 1.0; hand-off views
+042  ingress_port   sign-off       5        +50.2     0        +7.2     0        0     2,295     capture mode and views by mode; recorded
+042  ingress_buffer sign-off       5        +52.6     0        +8.6     n/a      0     n/a       pads stage; capture recorded (timing only)
+043  ingress_port   sign-off       5        +50.2     0        +7.2     0        0     2,295     SIGNOFF PASS, release 1.0.1
+043  ingress_buffer sign-off       5        +52.6     0        +8.6     n/a      0     n/a       SIGNOFF PASS, release 1.0.1; hand-off by mode
 ==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================
