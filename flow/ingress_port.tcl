@@ -25,6 +25,8 @@ set abstract_blocked_layers {M1 M2 M3 M4 M6}
 set pin_strip_depth 0.5
 set pin_strip_layers {M4 M6}
 set pin_strap_clearance 0.3
+# Least distance between north pins, um (four M5 tracks).
+set north_pin_pitch 0.192
 set north_pins {mac_rx_clk mac_rx_rst_n mac_rx_valid mac_rx_sop mac_rx_eop mac_rx_empty* mac_rx_err mac_rx_data* pfc_xoff*}
 set south_pins {core_clk core_rst_n wr_* rd_* reg_* port_index* scan_en test_mode scan_in* scan_out*}
 

@@ -89,6 +89,53 @@ set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
 place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 1.0 {*}$strap_exclusions
 
+# NORTH PIN SPACING
+# The top reaches the MAC pins from buffers right above the edge, with M4 jogs
+# on the first track outside it. At two M5 tracks apart, jogs from both sides
+# to neighbouring pins met the end-of-line rules (25 markers, run 044). The
+# north pins keep their order and move apart to north_pin_pitch, on the M5
+# tracks and off the straps.
+set tech [ord::get_db_tech]
+set strap_spans {}
+foreach {flag span} $strap_exclusions {
+  if {[regexp {^top:([0-9.]+)-([0-9.]+)$} $span -> low high]} {
+    lappend strap_spans [list $low $high]
+  }
+}
+set track_grid [$block findTrackGrid [$tech findLayer $pin_layer]]
+set track_origin [expr {[lindex [$track_grid getGridX] 0] / double($dbu)}]
+set track_pitch [expr {([lindex [$track_grid getGridX] 1] - [lindex [$track_grid getGridX] 0]) / double($dbu)}]
+set north_placed {}
+foreach port [get_ports $north_pins] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  lappend north_placed [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [$bterm getName] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {([$box xMax] - [$box xMin]) / double($dbu)}] \
+    [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
+}
+set next_x [expr {[$die xMin] / double($dbu) + 1.0}]
+foreach pin [lsort -real -index 0 $north_placed] {
+  lassign $pin x name y width height
+  set x [expr {max($x, $next_x)}]
+  set moved 1
+  while {$moved} {
+    set x [expr {$track_origin + ceil(($x - $track_origin) / $track_pitch - 1e-6) * $track_pitch}]
+    set moved 0
+    foreach span $strap_spans {
+      if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+        set x [lindex $span 1]
+        set moved 1
+      }
+    }
+  }
+  if {$x > [$die xMax] / double($dbu) - 1.0} {
+    error "north pins do not fit at $north_pin_pitch um: $name at $x um"
+  }
+  place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size [list $width $height]
+  set next_x [expr {$x + $north_pin_pitch}]
+}
+puts "north pins: [llength $north_placed] at $north_pin_pitch um or more, the last at [format %.3f $x] um"
+
 # PIN STRIPS
 # The layers beside the pin layer stay out of a strip along the north and south
 # edges, so that the pins are reached on M5 only and nothing but the pins and
