@@ -98,7 +98,7 @@ reason = "APB request and acknowledge of the bridge handshake, levels held until
 [[crossing]]
 scheme = "reset"
 from = ["u_apb_core.core_up", "u_reset_ctrl.u_apb_sync.u_sync.stage_3"]
-reason = "reset status of the bridge halves: the core half's up flag into the APB clock, and the APB half's synchronized reset into the core half's own synchronizer, so that the core half enters reset after the request is low and leaves it after the APB half"
+reason = "reset status of the bridge halves: the core half's up flag into the APB clock, and the APB half's synchronized reset into the core half's own synchronizer. The APB half clears its request at its first edge in reset, and the core half enters reset 3 to 4 core cycles later, before it can see the request fall. No request is replayed because the core half accepts a request only after it has seen the request low since its own reset (armed)"
 
 [[crossing]]
 scheme = "qualified"
