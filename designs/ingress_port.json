@@ -74,11 +74,11 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_mac",
+      "+test=reset_mac,reset_mac_words",
       "+test=reset_apb",
       "+test=defaults",
       "+test=classify",
-      "+test=carve",
+      "+test=carve,carve_pair",
       "+test=pfc",
       "+test=calendar",
       "+test=banks",

@@ -78,8 +78,13 @@ module port_fifo_read (
   assign write_stable = write_gray_seen == write_gray_last;
 
   // RESET HANDSHAKE
+  // When the MAC side leaves up, its last word has already stepped the write
+  // pointer; the core side stays up and reads the FIFO empty (draining) before
+  // it goes down, so that every word the MAC side wrote is taken.
   logic       mac_was_up;
   logic       going_down;
+  logic       draining;
+  logic       drain_done;
   logic       need_close;
   logic       drained;
   logic       settle_ready;
@@ -90,6 +95,7 @@ module port_fifo_read (
   logic       read_pending;
 
   assign going_down   = core_up & mac_was_up & ~mac_up_seen;
+  assign drain_done   = draining & write_stable & (write_bin == read_bin) & ~read_pending;
   assign drained      = ~read_pending & ~word_valid;
   assign settle_ready = ~core_up & ~aligning & parked_seen & ~mac_up_seen & write_stable
                       & ~need_close & drained;
@@ -101,6 +107,7 @@ module port_fifo_read (
     if (!rst_n) begin
       core_up      <= 1'b0;
       mac_was_up   <= 1'b0;
+      draining     <= 1'b0;
       need_close   <= 1'b0;
       settle_count <= 3'd0;
       aligning     <= 1'b0;
@@ -109,6 +116,12 @@ module port_fifo_read (
       mac_was_up <= core_up & ~going_down & (mac_was_up | mac_up_seen);
 
       if (going_down) begin
+        draining <= 1'b1;
+      end else if (drain_done) begin
+        draining <= 1'b0;
+      end
+
+      if (drain_done) begin
         need_close <= 1'b1;
       end else if (drained) begin
         need_close <= 1'b0;
@@ -130,7 +143,7 @@ module port_fifo_read (
         end
       end
 
-      if (going_down) begin
+      if (drain_done) begin
         core_up <= 1'b0;
       end else if (aligning && align_count == 2'd3) begin
         core_up <= 1'b1;

@@ -41,21 +41,29 @@ module port_mac_rx (
   end
 
   // RESET UNIT
+  // The edge at which the synchronized MAC reset is first seen low while up
+  // writes the held word (leaving). Up stays high for that edge and falls at the
+  // next, so that the core side sees the write pointer step before it sees the
+  // MAC side leave up; a reset of a single cycle still takes the MAC side down.
   logic active;
-  logic going_up;
+  logic coming_up;
+  logic leaving;
+  logic leave_done;
 
-  assign active   = mac_up & core_up_seen & mac_rst_n;
-  assign going_up = mac_rst_n & core_up_seen & (mac_up | mac_parked);
+  assign active    = mac_up & core_up_seen & mac_rst_n;
+  assign coming_up = mac_rst_n & core_up_seen & mac_parked;
+  assign leaving   = mac_up & core_up_seen & ~mac_rst_n & ~leave_done;
 
   always_ff @(posedge mac_clk) begin
-    mac_up <= going_up;
+    mac_up     <= core_up_seen & (coming_up | (mac_up & ~leave_done));
+    leave_done <= leaving;
   end
 
   // Parked is part of the reset unit, so the MAC reset does not clear it.
   always_ff @(posedge mac_clk) begin
     if (!core_up_seen) begin
       mac_parked <= 1'b1;
-    end else if (going_up) begin
+    end else if (coming_up) begin
       mac_parked <= 1'b0;
     end
   end
@@ -112,7 +120,10 @@ module port_mac_rx (
 
   // FRAMING
   // The held word is written when the next word of the stream arrives, so a
-  // sop inside a packet can still mark it as the errored end of its packet.
+  // sop inside a packet can still mark it as the errored end of its packet. At
+  // the edge at which the reset arrives it is written as its packet's end: as
+  // sent if it carries eop, else errored. The word sampled at that edge is not
+  // taken.
   logic         held_valid;
   logic         held_sop;
   logic         held_eop;
@@ -125,6 +136,7 @@ module port_mac_rx (
   logic         in_start;
   logic         in_next;
   logic         held_leaves;
+  logic         held_flushed;
   logic         continues;
   logic         close_framing;
   logic         close_overflow;
@@ -134,7 +146,8 @@ module port_mac_rx (
 
   assign in_start       = active & in_valid & in_sop;
   assign in_next        = active & in_valid & ~in_sop & in_packet;
-  assign held_leaves    = active & held_valid & (held_eop | in_start | in_next);
+  assign held_flushed   = leaving & held_valid;
+  assign held_leaves    = (active & held_valid & (held_eop | in_start | in_next)) | held_flushed;
   assign continues      = ~held_eop & in_next;
   assign close_framing  = ~held_eop & in_start;
   assign close_overflow = continues & room_one & ~room_two;
@@ -205,8 +218,8 @@ module port_mac_rx (
   logic       word_err;
   logic       word_lost;
 
-  assign word_eop  = held_eop | close_framing | close_overflow;
-  assign word_err  = held_err | close_framing | close_overflow;
+  assign word_eop  = held_eop | close_framing | close_overflow | held_flushed;
+  assign word_err  = held_err | close_framing | close_overflow | (held_flushed & ~held_eop);
   assign word_lost = held_sop & lost_pending;
 
   assign fifo_write_addr = write_bin[4:0];

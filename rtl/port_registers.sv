@@ -227,8 +227,10 @@ module port_registers
     logic [10:0] xoff_value;
     logic [10:0] xon_value;
 
+    // A BASE write only stages; a LIMIT write completes the staged pair and sets
+    // the pending bit, so that the pair takes effect as software wrote it.
     assign write_class = write_now & access_config & access_select[class_index];
-    assign write_carve = write_class & (access_field == FIELD_BASE | access_field == FIELD_LIMIT);
+    assign write_carve = write_class & (access_field == FIELD_LIMIT);
 
     clock_gate u_class_gate (
       .clk       (clk),

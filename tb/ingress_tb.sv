@@ -273,13 +273,17 @@ module ingress_tb;
   end
 
   // WATCHDOG
-  real watchdog_ns = 200000.0;
+  // Each test sets its own limit, counted from its start
+  real   watchdog_ns = 200000.0;
+  real   test_start_ns = 0.0;
+  string current_test = "";
 
   initial begin
     #(10.0 * 1ns);
-    while ($realtime < watchdog_ns * 1ns)
+    while ($realtime < (test_start_ns + watchdog_ns) * 1ns)
       #(1000.0 * 1ns);
-    bench_fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, watchdog_ns));
+    bench_fail($sformatf("watchdog: %s still running %0.0f ns after its start", current_test,
+                         watchdog_ns));
   end
 
   // WAITING
@@ -435,9 +439,12 @@ module ingress_tb;
   int          urgent_level [PORTS];
   int          pcp_map [PORTS][8];
   int          dscp_map [PORTS][64];
-  int          region_base [PORTS][MAX_CLASSES];
+  int          region_base [PORTS][MAX_CLASSES];     // carve in effect
   int          region_limit [PORTS][MAX_CLASSES];
   bit          region_enable [PORTS][MAX_CLASSES];
+  int          staged_base [PORTS][MAX_CLASSES];     // carve as the registers read
+  int          staged_limit [PORTS][MAX_CLASSES];
+  bit          staged_enable [PORTS][MAX_CLASSES];
   bit          carve_pending [PORTS][MAX_CLASSES];
   int          headroom [PORTS][MAX_CLASSES];
   int          xoff_level [PORTS][MAX_CLASSES];
@@ -460,6 +467,9 @@ module ingress_tb;
         region_enable[n][c] = (c < 4);
         region_base[n][c] = (c < 4) ? 256 * n + 64 * c : 0;
         region_limit[n][c] = (c < 4) ? 256 * n + 64 * c + 63 : 0;
+        staged_enable[n][c] = region_enable[n][c];
+        staged_base[n][c] = region_base[n][c];
+        staged_limit[n][c] = region_limit[n][c];
         carve_pending[n][c] = 1'b0;
         headroom[n][c] = 48;
         xoff_level[n][c] = 'h7FF;
@@ -490,7 +500,7 @@ module ingress_tb;
   endfunction
 
   function automatic logic [31:0] limit_bits(int port, int c);
-    return {15'd0, region_enable[port][c], 5'd0, 11'(region_limit[port][c])};
+    return {15'd0, staged_enable[port][c], 5'd0, 11'(staged_limit[port][c])};
   endfunction
 
   function automatic int region_size(int port, int c);
@@ -542,26 +552,34 @@ module ingress_tb;
     reg_write(class_reg(port, c, XON), 32'(xon));
   endtask
 
-  // A carve write is staged and applies once the class is empty
+  // CARVE CHANGES
+  // A BASE write only stages. A LIMIT write completes the staged pair, which takes
+  // effect at once on an empty class and otherwise once the class has drained.
+  function automatic void apply_carve(int port, int c);
+    region_base[port][c] = staged_base[port][c];
+    region_limit[port][c] = staged_limit[port][c];
+    region_enable[port][c] = staged_enable[port][c];
+    carve_pending[port][c] = 1'b0;
+  endfunction
+
+  task automatic set_base(int port, int c, int base);
+    staged_base[port][c] = base;
+    reg_write(class_reg(port, c, BASE), 32'(base));
+  endtask
+
   task automatic set_limit(int port, int c, int limit, bit enable);
-    region_limit[port][c] = limit;
-    region_enable[port][c] = enable;
+    staged_limit[port][c] = limit;
+    staged_enable[port][c] = enable;
     if (occupancy[port][c] != 0)
       carve_pending[port][c] = 1'b1;
+    else
+      apply_carve(port, c);
     reg_write(class_reg(port, c, LIMIT), limit_bits(port, c));
   endtask
 
-  task automatic set_region(int port, int c, int base, int limit, bit enable, bit limit_first = 1'b0);
-    region_base[port][c] = base;
-    region_limit[port][c] = limit;
-    region_enable[port][c] = enable;
-    if (occupancy[port][c] != 0)
-      carve_pending[port][c] = 1'b1;
-    if (limit_first)
-      reg_write(class_reg(port, c, LIMIT), limit_bits(port, c));
-    reg_write(class_reg(port, c, BASE), 32'(base));
-    if (!limit_first)
-      reg_write(class_reg(port, c, LIMIT), limit_bits(port, c));
+  task automatic set_region(int port, int c, int base, int limit, bit enable);
+    set_base(port, c, base);
+    set_limit(port, c, limit, enable);
   endtask
 
   // PACKETS
@@ -765,12 +783,56 @@ module ingress_tb;
 `include "ingress_tb_tests.svh"
 
   // RUN
+  task automatic run_test(string name);
+    case (name)
+      "workload":        test_workload();
+      "reset_core":      test_reset_core();
+      "reset_mac":       test_reset_mac();
+      "reset_mac_words": test_reset_mac_words();
+      "reset_apb":       test_reset_apb();
+      "defaults":        test_defaults();
+      "classify":        test_classify();
+      "carve":           test_carve();
+      "carve_pair":      test_carve_pair();
+      "pfc":             test_pfc();
+      "calendar":        test_calendar();
+      "banks":           test_banks();
+      "single_port":     test_single_port();
+      "errors":          test_errors();
+      default:           bench_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A later test of the same run starts from a new reset of every domain, so that it
+  // sees the state it would see alone
+  task automatic restart();
+    sb.final_check();
+    traffic_all(1'b0);
+    core_clock_held = 1'b0;
+    for (int n = 0; n < PORTS; n++) begin
+      stream[n].flush();
+      stream[n].hold = 1'b0;
+      traffic_profile(n, 64, 256, 100);
+    end
+    sb.core_reset();
+    start_up();
+  endtask
+
+  // The run names one test, or several separated by commas, which run in turn
   initial begin
+    string tests [$];
+    int    start;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
     random = new(seed);
     sb = new();
     for (int n = 0; n < PORTS; n++) begin
@@ -780,24 +842,17 @@ module ingress_tb;
     end
     $display("ingress_tb: test %s, seed %0d, core period %0.5f ns, MAC periods %0.6f to %0.6f ns, APB period 10 ns",
              test_name, seed, core_period_ns, mac_period_ns(4), mac_period_ns(7));
-    start_up();
-    case (test_name)
-      "workload":    test_workload();
-      "reset_core":  test_reset_core();
-      "reset_mac":   test_reset_mac();
-      "reset_apb":   test_reset_apb();
-      "defaults":    test_defaults();
-      "classify":    test_classify();
-      "carve":       test_carve();
-      "pfc":         test_pfc();
-      "calendar":    test_calendar();
-      "banks":       test_banks();
-      "single_port": test_single_port();
-      "errors":      test_errors();
-      default:       bench_fail($sformatf("unknown test %s", test_name));
-    endcase
-    $display("ingress_tb: %s done at %0.0f ns, %0d core cycles, longest APB wait %0d cycles",
-             test_name, now_ns(), total_edges, apb_most_waits);
+    foreach (tests[i]) begin
+      current_test = tests[i];
+      test_start_ns = now_ns();
+      if (i == 0)
+        start_up();
+      else
+        restart();
+      run_test(tests[i]);
+      $display("ingress_tb: %s done at %0.0f ns, %0d core cycles, longest APB wait %0d cycles",
+               tests[i], now_ns(), total_edges, apb_most_waits);
+    end
     $display("BENCH PASS");
     $finish;
   end

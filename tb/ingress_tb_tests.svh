@@ -96,13 +96,17 @@
                            what, port, c, value, occupancy_cells, xoff, pending));
   endtask
 
+  // A drained class takes its staged carve
   task automatic unpause_and_drain(int port);
     set_pause(pause_bits & ~(8'd1 << port));
     wait_drained();
-    for (int c = 0; c < MAX_CLASSES; c++)
+    for (int c = 0; c < MAX_CLASSES; c++) begin
       if (occupancy[port][c] != 0)
         bench_fail($sformatf("port %0d class %0d: %0d cells never left", port, c,
                              occupancy[port][c]));
+      if (carve_pending[port][c])
+        apply_carve(port, c);
+    end
   endtask
 
   function automatic int sum_drops();
@@ -148,7 +152,7 @@
     // runs every port writes both values of address bits 9 and 10; frames of up to four
     // cells stay below the headroom
     for (int n = 0; n < PORTS; n++) begin
-      set_region(n, 0, 256 * (n ^ 6), 256 * (n ^ 6) + 255, 1'b1, (n ^ 6) > n);
+      set_region(n, 0, 256 * (n ^ 6), 256 * (n ^ 6) + 255, 1'b1);
       traffic_profile(n, 64, 128, 0);
       traffic_allow[n] = ALLOW_ACCEPT | ALLOW_DROP;
     end
@@ -654,7 +658,7 @@
   task automatic check_class_defaults(int port, int c, bit all);
     string where;
     where = $sformatf("port %0d class %0d", port, c);
-    reg_check(class_reg(port, c, BASE), 32'(region_base[port][c]), {"BASE ", where});
+    reg_check(class_reg(port, c, BASE), 32'(staged_base[port][c]), {"BASE ", where});
     reg_check(class_reg(port, c, LIMIT), limit_bits(port, c), {"LIMIT ", where});
     if (!all)
       return;
@@ -957,16 +961,25 @@
     set_headroom(1, 0, 0);
     send_sizes(1, 0, '{64});
 
-    // The staged carve of port 4 waits for the class to empty
+    // A BASE write alone only stages. The 30-cell frame fits the region in effect (45
+    // free) but would be cut at the staged base (29 free).
     check_class_status(4, 2, 19, 1'b0, 1'b0, "port 4 before the carve change");
-    set_region(4, 2, 1168, 1183, 1'b1, 1'b1);
-    check_class_status(4, 2, 19, 1'b0, 1'b1, "port 4 with a carve change pending");
+    set_base(4, 2, 1168);
+    check_class_status(4, 2, 19, 1'b0, 1'b0, "port 4 after a BASE write alone");
+    reg_check(class_reg(4, 2, BASE), 32'd1168, "staged BASE");
+    reg_check(class_reg(4, 2, LIMIT), 32'h1_04BF, "LIMIT before its write");
+    send_sizes(4, 4, '{960});
+    settle_paused();
+    check_class_status(4, 2, 49, 1'b0, 1'b0, "port 4 after a frame into the region in effect");
+
+    // The LIMIT write completes the pair, which waits for the class to empty
+    set_limit(4, 2, 1183, 1'b1);
+    check_class_status(4, 2, 49, 1'b0, 1'b1, "port 4 with a carve change pending");
     reg_check(class_reg(4, 2, BASE), 32'd1168, "staged BASE");
     reg_check(class_reg(4, 2, LIMIT), limit_bits(4, 2), "staged LIMIT");
     send_sizes(4, 4, '{64, 64});
     settle_paused();
     unpause_and_drain(4);
-    carve_pending[4][2] = 1'b0;
     check_class_status(4, 2, 0, 1'b0, 1'b0, "port 4 after the carve change applied");
     set_pause(pause_bits | 8'b0001_0000);
     send_sizes(4, 4, '{640});
@@ -1465,4 +1478,206 @@
     $display("errors: URGENT_LOSS %0d with URGENT_LEVEL 0 on ports 4 to 7", value);
     if (value == 0)
       bench_fail("URGENT_LOSS stayed 0 although urgent writes met reads");
+  endtask
+
+  // MAC RESET AGAINST WORDS IN FLIGHT
+  task automatic wait_mac_up(int port, string what);
+    logic [31:0] value;
+    for (int i = 0; i < 20; i++) begin
+      reg_read(port_reg(port, PORT_STATUS), value);
+      if (value[8] === 1'b1)
+        return;
+    end
+    bench_fail($sformatf("%s: port %0d MAC side not up", what, port));
+  endtask
+
+  // The train goes out back to back, its first word sampled at MAC edge 0. The reset pin
+  // falls 0.5 ns before MAC edge fall_edge and stays low for 12 MAC cycles, so that the
+  // words sampled up to edge fall_edge + 1 are taken and later ones are dropped. With
+  // hold_core set the core clock stops before edge 0 and restarts 8 MAC cycles after the
+  // pin falls, once the MAC side has left up: every word of the train then still waits
+  // in the MAC FIFO when the core side sees the reset.
+  task automatic reset_after_train(int port, packet train [$], int fall_edge, bit hold_core,
+                                   string what);
+    real period;
+    real first_edge;
+
+    period = mac_period_ns(port);
+    while (!stream[port].idle())
+      core_cycles(4);
+    wait_mac_up(port, {what, ", before the reset"});
+    first_edge = first_posedge_after(period, mac_phase_ns(port), now_ns() + 2.0 * period);
+    stream[port].hold = 1'b1;
+    foreach (train[i])
+      send(train[i]);
+    wait_ns(first_edge - 0.75 * period - now_ns());
+    core_clock_held = hold_core;
+    stream[port].hold = 1'b0;
+
+    wait_ns(first_edge + fall_edge * period - 0.5 - now_ns());
+    mac_rst_n[port] = 1'b0;
+    wait_ns(8.0 * period);
+    core_clock_held = 1'b0;
+    wait_ns(4.0 * period);
+    mac_rst_n[port] = 1'b1;
+
+    // The port takes frames again once its MAC side is back up
+    while (!stream[port].idle())
+      core_cycles(4);
+    wait_mac_up(port, {what, ", after the reset"});
+    send(quick_packet(port, 100));
+  endtask
+
+  function automatic packet cut_packet(int port, int length, int words);
+    packet p;
+    p = quick_packet(port, length);
+    p.allow = ALLOW_TRUNC;
+    p.trunc_min_words = words;
+    p.trunc_max_words = words;
+    return p;
+  endfunction
+
+  task automatic test_reset_mac_words();
+    packet train [$];
+    packet open_packet;
+    packet whole;
+    packet lost;
+    packet cut;
+    packet waiting;
+    packet waiting_cut;
+    int    ports [4];
+
+    watchdog_ns = 10000.0;
+    ports = '{1, 2, 3, 5};
+
+    // Port 1: an open packet of six words, then 40 idle cycles before the reset
+    open_packet = cut_packet(1, 96, 6);
+    open_packet.no_eop = 1'b1;
+    train.push_back(open_packet);
+    reset_after_train(1, train, 46, 1'b0, "open packet before an idle gap");
+
+    // Port 2: eop at fall_edge + 1 is taken, the sop behind it is not
+    whole = quick_packet(2, 72);
+    lost = quick_packet(2, 128);
+    lost.allow = ALLOW_LOST;
+    train.delete();
+    train.push_back(whole);
+    train.push_back(lost);
+    reset_after_train(2, train, 3, 1'b0, "eop in the last cycle taken");
+
+    // Port 3: four words of the second packet are taken, 64 bytes and no runt
+    train.delete();
+    train.push_back(quick_packet(3, 64));
+    cut = cut_packet(3, 160, 4);
+    train.push_back(cut);
+    reset_after_train(3, train, 6, 1'b0, "packet cut to 64 bytes");
+
+    // Port 5: eleven words wait in the MAC FIFO behind a stopped core clock
+    waiting = quick_packet(5, 80);
+    waiting_cut = cut_packet(5, 200, 6);
+    train.delete();
+    train.push_back(waiting);
+    train.push_back(waiting_cut);
+    reset_after_train(5, train, 9, 1'b1, "words waiting in the MAC FIFO");
+
+    // Outcomes
+    wait_drained();
+    sb.final_check();
+    if (open_packet.seen != SEEN_TRUNC || whole.seen != SEEN_ACCEPTED || cut.seen != SEEN_TRUNC ||
+        waiting.seen != SEEN_ACCEPTED || waiting_cut.seen != SEEN_TRUNC)
+      bench_fail("a packet across a MAC reset did not end as expected");
+    foreach (ports[i]) begin
+      int n;
+      n = ports[i];
+      check_class_counters(n, 0);
+      reg_check(port_reg(n, RUNTS), 32'd0, $sformatf("RUNTS port %0d", n));
+      reg_check(port_reg(n, ERRORS), 32'(sb.errors[n]), $sformatf("ERRORS port %0d", n));
+      reg_check(port_reg(n, OVERFLOWS), 32'd0, $sformatf("OVERFLOWS port %0d", n));
+      reg_check(class_reg(n, 0, CLASS_STATUS), 32'd0, $sformatf("CLASS_STATUS port %0d class 0", n));
+    end
+    reg_check(class_reg(1, 0, OCTETS_LO), 32'd196, "OCTETS_LO port 1 class 0");
+    reg_check(class_reg(3, 0, OCTETS_LO), 32'd228, "OCTETS_LO port 3 class 0");
+    reg_check(port_reg(2, ERRORS), 32'd0, "ERRORS port 2");
+    reg_check(port_reg(5, ERRORS), 32'd1, "ERRORS port 5");
+    reg_check(REG_CELLS_OUT, 32'(sb.cells_seen), "CELLS_OUT");
+  endtask
+
+  // CARVE PAIR
+  // Port 6 moves class 0 from cells 0-63 of its share to cells 128-191 while class 1
+  // holds 64 cells and class 2 holds 8 cells at 200-207. Cell numbers are counted from
+  // the port's share at 256N.
+  task automatic fill_class(int port, int pcp, int frames);
+    int lengths [$];
+    repeat (frames)
+      lengths.push_back(64);
+    send_sizes(port, pcp, lengths);
+  endtask
+
+  task automatic test_carve_pair();
+    int map [8];
+    int share;
+
+    watchdog_ns = 10000.0;
+    share = 256 * 6;
+    map = '{0, 1, 2, 3, 4, 5, 6, 7};
+    set_pcp_map(6, map);
+    reg_check(port_reg(6, PCP_MAP), 32'h00FA_C688, "PCP_MAP port 6");
+
+    // Classes 2 and 3 move while empty, which takes effect at once
+    set_region(6, 2, share + 200, share + 207, 1'b1);
+    set_region(6, 3, share + 208, share + 215, 1'b1);
+    for (int c = 0; c < 4; c++)
+      set_headroom(6, c, 2);
+    check_class_status(6, 2, 0, 1'b0, 1'b0, "class 2 moved while empty");
+    check_class_status(6, 3, 0, 1'b0, 1'b0, "class 3 moved while empty");
+
+    // Classes 1 and 2 fill their regions behind the pause
+    set_pause(8'b0100_0000);
+    fill_class(6, 1, 32);
+    fill_class(6, 2, 4);
+    settle_paused();
+    check_class_status(6, 1, 64, 1'b0, 1'b0, "class 1 full");
+    check_class_status(6, 2, 8, 1'b0, 1'b0, "class 2 full");
+
+    // BASE alone: class 0 keeps cells 0-63 and drops what they cannot take
+    set_base(6, 0, share + 128);
+    check_class_status(6, 0, 0, 1'b0, 1'b0, "class 0 after its BASE write");
+    reg_check(class_reg(6, 0, BASE), 32'(share + 128), "staged BASE of class 0");
+    reg_check(class_reg(6, 0, LIMIT), 32'h1_0000 | 32'(share + 63), "LIMIT of class 0 before its write");
+    fill_class(6, 0, 40);
+    settle_paused();
+    check_class_status(6, 0, 64, 1'b0, 1'b0, "class 0 full in its old region");
+
+    // LIMIT completes the pair; the class is pending until it drains, and drops meanwhile
+    set_limit(6, 0, share + 191, 1'b1);
+    check_class_status(6, 0, 64, 1'b0, 1'b1, "class 0 with its pair staged");
+    reg_check(class_reg(6, 0, LIMIT), 32'h1_0000 | 32'(share + 191), "staged LIMIT of class 0");
+    send_sizes(6, 0, '{64, 96});
+    settle_paused();
+    check_class_status(6, 0, 64, 1'b0, 1'b1, "class 0 still pending");
+    unpause_and_drain(6);
+    for (int c = 0; c < 4; c++)
+      check_class_status(6, c, 0, 1'b0, 1'b0, $sformatf("class %0d drained", c));
+
+    // Class 3 takes cells 0-63, which class 0 left; every class then fills its region and
+    // the data of each shows that none overlaps another
+    set_pause(8'b0100_0000);
+    set_region(6, 3, share, share + 63, 1'b1);
+    fill_class(6, 0, 34);
+    fill_class(6, 1, 32);
+    fill_class(6, 2, 4);
+    fill_class(6, 3, 32);
+    settle_paused();
+    check_class_status(6, 0, 64, 1'b0, 1'b0, "class 0 full in its new region");
+    check_class_status(6, 3, 64, 1'b0, 1'b0, "class 3 full in cells 0-63");
+    unpause_and_drain(6);
+
+    sb.final_check();
+    for (int c = 0; c < 4; c++) begin
+      check_class_counters(6, c);
+      reg_check(class_reg(6, c, CLASS_STATUS), 32'd0, $sformatf("CLASS_STATUS port 6 class %0d", c));
+    end
+    reg_check(class_reg(6, 0, DROPS), 32'd12, "DROPS port 6 class 0");
+    reg_check(class_reg(6, 0, PKTS), 32'd64, "PKTS port 6 class 0");
+    reg_check(REG_CELLS_OUT, 32'(sb.cells_seen), "CELLS_OUT");
   endtask

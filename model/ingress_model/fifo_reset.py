@@ -72,7 +72,8 @@ class Synchronizer:
 class FifoResetModel:
     """MAC FIFO pointer pair of one port with the reset handshake of both sides."""
 
-    def __init__(self, seed, skew=0.3, window=0.05, core_period=CORE_PERIOD, mac_period=MAC_PERIOD):
+    def __init__(self, seed, skew=0.3, window=0.05, idle=0.25, core_period=CORE_PERIOD,
+                 mac_period=MAC_PERIOD):
         self.rng = random.Random(seed)
         rng = self.rng
         self.core_period = core_period
@@ -87,9 +88,11 @@ class FifoResetModel:
         self.wptr = rng.randrange(1 << POINTER_BITS)
         self.memory = [None] * MAC_FIFO_WORDS
         self.epoch = 0
-        self.waiting_sop = True
+        self.idle = idle
         self.sequence = 0
         self.packet_left = 0
+        self.in_packet = False
+        self.held = None
 
         self.core_reset = True
         self.core_state = "down"
@@ -114,6 +117,7 @@ class FifoResetModel:
         self.wptr_history = {self.wptr}
         self.rptr_history = {self.rptr}
         self.read_words = []
+        self.errored_ends = 0
         self.errored_closes = 0
         self.dropped_words = 0
         self.violations = []
@@ -122,29 +126,44 @@ class FifoResetModel:
     def _mac_edge(self, time):
         core_up = self.mac_core_up.clock(time)
         rptr_seen = binary(self.mac_rptr.clock(time))
-        if self.mac_state == "up" and (self.mac_reset or not core_up):
+        fill = (self.wptr - rptr_seen) & POINTER_MASK
+        word = self._next_mac_word()
+
+        if not core_up:
+            if self.mac_state != "parked":
+                self.epoch += 1
+            self._step_wptr(0)
+            self.wptr_history = {0}
+            self.mac_state = "parked"
+            self.held = None
+            self.in_packet = False
+        elif self.mac_state == "up" and self.mac_reset:
+            # The held word ends its packet at the reset edge, and up stays high for
+            # this edge so that the core side sees the pointer step before up falls.
+            if self.held is not None:
+                sequence, sop, eop = self.held
+                self._write((sequence, sop, True, not eop), fill)
+            self.held = None
+            self.in_packet = False
+            self.mac_state = "leaving"
+        elif self.mac_state == "leaving":
             self.mac_state = "down"
-        if self.mac_state != "up":
-            if not core_up:
-                if self.mac_state != "parked":
-                    self.epoch += 1
-                self._step_wptr(0)
-                self.wptr_history = {0}
-                self.mac_state = "parked"
-            elif self.mac_state == "parked" and not self.mac_reset:
-                self.mac_state = "up"
-                self.waiting_sop = True
+        elif self.mac_state == "parked" and not self.mac_reset:
+            self.mac_state = "up"
+
+        if self.mac_state in ("up", "leaving") and rptr_seen not in self.rptr_history:
+            self.violations.append(("mac saw a read pointer never held", time, rptr_seen))
         if self.mac_state == "up":
-            if rptr_seen not in self.rptr_history:
-                self.violations.append(("mac saw a read pointer never held", time, rptr_seen))
-            self._mac_word((self.wptr - rptr_seen) & POINTER_MASK)
-        else:
-            self._next_mac_word()
+            word = self._frame(word, fill)
+        if word is not None:
+            self.dropped_words += 1
         self.wptr_bus.drive(gray(self.wptr), time)
-        self.mac_up_bus.drive(int(self.mac_state == "up"), time)
+        self.mac_up_bus.drive(int(self.mac_state in ("up", "leaving")), time)
         self.parked_bus.drive(int(self.mac_state == "parked"), time)
 
     def _next_mac_word(self):
+        if self.rng.random() < self.idle:
+            return None
         if self.packet_left == 0:
             self.packet_left = self.rng.randint(1, 9)
             sop = True
@@ -154,14 +173,22 @@ class FifoResetModel:
         self.sequence += 1
         return (self.sequence, sop, self.packet_left == 0)
 
-    def _mac_word(self, fill):
-        word = self._next_mac_word()
-        if self.waiting_sop and not word[1]:
-            self.dropped_words += 1
-            return
-        self.waiting_sop = False
-        if fill >= MAC_FIFO_WORDS - 1:
-            self.dropped_words += 1
+    def _frame(self, word, fill):
+        """Hold the newest word of the stream; return the word if it is not taken."""
+        taken = word is not None and (word[1] or self.in_packet)
+        if self.held is not None and (self.held[2] or taken):
+            sequence, sop, eop = self.held
+            self._write((sequence, sop, eop, False), fill)
+            self.held = None
+        if not taken:
+            return word
+        self.held = word
+        self.in_packet = not word[2]
+        return None
+
+    def _write(self, word, fill):
+        if fill >= MAC_FIFO_WORDS:
+            self.violations.append(("write into a full FIFO", self.time, word))
             return
         self.memory[self.wptr % MAC_FIFO_WORDS] = (word, self.epoch)
         self._step_wptr((self.wptr + 1) & POINTER_MASK)
@@ -179,23 +206,32 @@ class FifoResetModel:
         wptr_seen = binary(self.core_wptr.clock(time))
         mac_up = self.core_mac_up.clock(time)
         parked = self.core_parked.clock(time)
-        left_up = self.core_state == "up" and self.mac_seen_up and not mac_up
-        if self.core_reset or left_up:
+        unchanged = wptr_seen == self.last_seen
+        self.last_seen = wptr_seen
+
+        if self.core_reset:
             self._core_down()
-        elif self.core_state == "up":
-            self.mac_seen_up = self.mac_seen_up or bool(mac_up)
-            if wptr_seen not in self.wptr_history:
-                self.violations.append(("core saw a write pointer never held", time, wptr_seen))
-            if self.rptr != wptr_seen:
-                self._core_read()
+        elif self.core_state in ("up", "draining"):
+            drained = unchanged and self.rptr == wptr_seen
+            if self.core_state == "draining" and drained:
+                self._core_down()
+            else:
+                # Stay up and read the FIFO empty, because the MAC side's last word
+                # may still be crossing when up is seen low.
+                if self.core_state == "up" and self.mac_seen_up and not mac_up:
+                    self.core_state = "draining"
+                self.mac_seen_up = self.mac_seen_up or bool(mac_up)
+                if wptr_seen not in self.wptr_history:
+                    self.violations.append(("core saw a write pointer never held", time, wptr_seen))
+                if self.rptr != wptr_seen:
+                    self._core_read()
         elif self.core_state == "loaded":
             self.core_state = "up"
         else:
-            if parked and not mac_up and wptr_seen == self.last_seen:
+            if parked and not mac_up and unchanged:
                 self.stable += 1
             else:
                 self.stable = 0
-            self.last_seen = wptr_seen
             if self.stable >= SETTLE_CYCLES:
                 if wptr_seen != self.wptr:
                     self.violations.append(("read pointer loaded from an unsettled value", time, wptr_seen, self.wptr))
@@ -205,11 +241,13 @@ class FifoResetModel:
                 # Load one cycle before reporting up, so the MAC side never sees
                 # up together with a read pointer still in flight.
                 self.core_state = "loaded"
-        self.core_up_bus.drive(int(self.core_state == "up"), time)
+        self.core_up_bus.drive(int(self.core_state in ("up", "draining")), time)
         self.rptr_bus.drive(gray(self.rptr), time)
 
     def _core_down(self):
-        if self.core_state == "up" and self.open_packet:
+        if self.core_state in ("up", "draining") and not self.core_reset and self.rptr != self.wptr:
+            self.violations.append(("core went down with words left in the FIFO", self.time, self.rptr, self.wptr))
+        if self.core_state in ("up", "draining") and self.open_packet:
             self.errored_closes += 1
         self.open_packet = False
         self.core_state = "down"
@@ -223,25 +261,26 @@ class FifoResetModel:
             self._step_rptr((self.rptr + 1) & POINTER_MASK)
             return
         word, epoch = entry
+        sequence, sop, eop, error = word
         if epoch != self.aligned_epoch:
             self.violations.append(("stale word read", self.time, word))
-        if self.read_words and word[0] <= self.read_words[-1][0]:
+        if self.read_words and sequence <= self.read_words[-1][0]:
             self.violations.append(("word read twice or out of order", self.time, word))
-        if word[1]:
-            if self.open_packet:
-                self.errored_closes += 1
-            self.open_packet = not word[2]
-        elif not self.open_packet:
-            self.violations.append(("word outside a packet", self.time, word))
+        if sop and self.open_packet:
+            self.errored_closes += 1
+        if sop or self.open_packet:
+            self.open_packet = not eop
         else:
-            self.open_packet = not word[2]
+            self.violations.append(("word outside a packet", self.time, word))
+        if eop and error:
+            self.errored_ends += 1
         self.read_words.append(word)
         self._step_rptr((self.rptr + 1) & POINTER_MASK)
 
     def _step_rptr(self, value):
         if value == self.rptr:
             return
-        if self.mac_state == "up" and value != (self.rptr + 1) & POINTER_MASK:
+        if self.mac_state in ("up", "leaving") and value != (self.rptr + 1) & POINTER_MASK:
             self.violations.append(("read pointer jumped while the MAC side reads it", self.time, self.rptr, value))
         self.rptr = value
         self.rptr_history.add(value)

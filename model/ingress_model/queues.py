@@ -87,13 +87,13 @@ class ClassQueue:
         return address
 
     # CARVE CHANGES
-    def stage(self, base=None, limit=None, enabled=None):
-        if base is not None:
-            self.staged_base = base
-        if limit is not None:
-            self.staged_limit = limit
-        if enabled is not None:
-            self.staged_enabled = enabled
+    def stage_base(self, base):
+        self.staged_base = base
+
+    def stage_limit(self, limit, enabled):
+        # Only LIMIT raises pending, because BASE is written first and the pair must apply as written.
+        self.staged_limit = limit
+        self.staged_enabled = enabled
         self.pending = True
 
     def apply_staged(self):

@@ -129,11 +129,11 @@ class RegisterFile:
         queue = self.ports[index].queues[cls]
         if field == 0x00:
             if data is not None:
-                queue.stage(base=data & FIELD_11)
+                queue.stage_base(data & FIELD_11)
             return queue.staged_base
         if field == 0x04:
             if data is not None:
-                queue.stage(limit=data & FIELD_11, enabled=bool(data >> 16 & 1))
+                queue.stage_limit(data & FIELD_11, bool(data >> 16 & 1))
             return queue.staged_limit | (int(queue.staged_enabled) << 16)
         if field in (0x08, 0x0C, 0x10):
             name = {0x08: "headroom", 0x0C: "xoff", 0x10: "xon"}[field]

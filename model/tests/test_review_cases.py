@@ -194,6 +194,7 @@ def test_s2_open_packet_holds_the_change():
     port.word(*words[0])
     port.word(*words[1])
     registers.write(0x1100, 32)
+    registers.write(0x1104, (1 << 16) | 95)
     port.tick()
     assert port.queues[0].pending
     assert registers.read(0x1114)[0] == (1 << 17) | (1 << 18)
@@ -202,7 +203,7 @@ def test_s2_open_packet_holds_the_change():
     for _ in range(3):
         port.release(0)
     port.tick()
-    assert port.queues[0].base == 32
+    assert (port.queues[0].base, port.queues[0].limit) == (32, 95)
 
 
 # S3: 48-bit octet counter read in two halves
@@ -222,9 +223,9 @@ def test_s3_octet_pair_is_one_snapshot():
 
 
 # S4: no reset gives the FIFO pointers a known value
-def reset_sequence(seed, skew=0.4, window=0.15):
+def reset_sequence(seed, skew=0.4, window=0.15, idle=0.25, model_class=FifoResetModel):
     rng = random.Random(seed)
-    model = FifoResetModel(seed, skew=skew, window=window)
+    model = model_class(seed, skew=skew, window=window, idle=idle)
     model.run_until(rng.uniform(5, 40))
     model.core_reset = False
     model.run_until(rng.uniform(40, 90))
@@ -247,6 +248,9 @@ def test_s4_mac_reset_alone_mid_packet(seed):
     model, rng = reset_sequence(seed)
     while not (model.packet_left and model.wptr >= 17):
         model.run_until(model.time + 1.0)
+    held = model.held
+    assert held is not None and not held[2]
+    ends = model.errored_ends
     closes = model.errored_closes
     before = len(model.read_words)
     model.mac_reset = True
@@ -254,10 +258,90 @@ def test_s4_mac_reset_alone_mid_packet(seed):
     model.mac_reset = False
     model.run_until(model.time + 300)
     assert model.violations == []
-    assert model.errored_closes == closes + 1
+    assert (held[0], held[1], True, True) in model.read_words
+    assert (model.errored_ends, model.errored_closes) == (ends + 1, closes)
     assert model.both_up()
     resumed = model.read_words[before:]
     assert resumed and any(word[1] for word in resumed)
+
+
+def run_until_held(model, ending):
+    while not (model.held and model.held[2] == ending and model.wptr >= 5):
+        model.run_until(model.time + 0.5)
+    return model.held
+
+
+@pytest.mark.parametrize("seed", range(12))
+def test_s4_mac_reset_writes_a_held_end_as_sent(seed):
+    model, _ = reset_sequence(seed, idle=0.0)
+    held = run_until_held(model, ending=True)
+    ends = model.errored_ends
+    closes = model.errored_closes
+    model.mac_reset = True
+    model.run_until(model.time + 60)
+    model.mac_reset = False
+    model.run_until(model.time + 300)
+    assert model.violations == []
+    assert (held[0], held[1], True, False) in model.read_words
+    assert (model.errored_ends, model.errored_closes) == (ends, closes)
+
+    # The words sampled at the reset edge and the edge after it are never taken.
+    sequences = [word[0] for word in model.read_words]
+    after = sequences[sequences.index(held[0]) + 1:]
+    assert after and after[0] > held[0] + 2
+    assert model.read_words[sequences.index(after[0])][1]
+    assert model.both_up()
+
+
+@pytest.mark.parametrize("seed", range(12))
+def test_s4_mac_reset_writes_a_waiting_middle_word_as_an_errored_end(seed):
+    model, rng = reset_sequence(seed)
+    held = run_until_held(model, ending=False)
+    model.idle = 1.0
+    wptr = model.wptr
+    model.run_until(model.time + 4 * model.mac_period)
+    assert (model.held, model.wptr) == (held, wptr)
+    assert held[0] not in [word[0] for word in model.read_words]
+
+    ends = model.errored_ends
+    closes = model.errored_closes
+    model.mac_reset = True
+    model.run_until(model.time + rng.uniform(1, 40))
+    model.mac_reset = False
+    model.idle = 0.25
+    model.run_until(model.time + 300)
+    assert model.violations == []
+    assert model.read_words[model.read_words.index((held[0], held[1], True, True)) + 1][1]
+    assert (model.errored_ends, model.errored_closes) == (ends + 1, closes)
+    assert model.both_up()
+
+
+class LeavesAtOnce(FifoResetModel):
+    """Drops up at the edge of its last write, and the core side goes down without a drain."""
+
+    def _mac_edge(self, time):
+        super()._mac_edge(time)
+        if self.mac_state == "leaving":
+            self.mac_up_bus.drive(0, time)
+
+    def _core_edge(self, time):
+        super()._core_edge(time)
+        if self.core_state == "draining":
+            self._core_down()
+            self.core_up_bus.drive(0, time)
+
+
+def test_s4_leaving_at_once_loses_the_last_word():
+    losses = 0
+    for seed in range(60):
+        model, rng = reset_sequence(seed, skew=0.5, window=0.2, model_class=LeavesAtOnce)
+        run_until_held(model, ending=False)
+        model.mac_reset = True
+        model.run_until(model.time + rng.uniform(1, 40))
+        model.mac_reset = False
+        model.run_until(model.time + 300)
+        losses += any(kind == "core went down with words left in the FIFO" for kind, *_ in model.violations)
+    assert losses > 0
 
 
 @pytest.mark.parametrize("seed", range(12))
