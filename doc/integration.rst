@@ -290,22 +290,26 @@ reset alone         what is seen
                     synchronizer, its open packet is closed as errored, and the other
                     ports and the core go on. After the reset, words are taken from the
                     first ``sop`` once the core side has realigned the FIFO.
-``apb_rst_n``       the access in progress is abandoned (no ``pready``), its register
-                    write is made in full or not at all, and the registers keep their
-                    values. The next access is served with wait states until the
-                    bridge's core half is ready.
+``apb_rst_n``       the access in progress is abandoned; ``pready`` can still rise at
+                    the first three APB edges after ``apb_rst_n`` falls, while the
+                    reset passes its synchronizer, and such an access is complete.
+                    The register write of an abandoned access is made in full or not
+                    at all, and the registers keep their values. The next access is
+                    served with wait states until the bridge's core half is ready.
 =================== ==================================================================
 
-At power-up every reset must be asserted with its clock running. The FIFO pointers of
-each port have no reset of their own, and with ``core_rst_n`` and the port's MAC reset
-asserted together the FIFO's reset handshake clears both (Specification, Resets). After
-that the resets may be released in any order:
+At power-up every reset must be asserted together, with every clock running, for as
+long as the Interface note (section Resets) requires. The FIFO pointers of each port have
+no reset of their own, and with ``core_rst_n`` and the port's MAC reset asserted together
+the FIFO's reset handshake clears both (Specification, Resets). After that the resets may
+be released in any order:
 
 * A MAC side comes up only after it has seen the core side up, so it waits parked
   whichever of the two resets goes first.
-* The bridge's core half stays in reset until both ``apb_rst_n`` and ``core_rst_n`` are
-  released, and every APB access ends with ``pslverr`` while the core domain is in
-  reset. Software configures the block after both.
+* The bridge's core half leaves reset with ``apb_rst_n`` alone. While ``core_rst_n``
+  holds the core in reset, it ends every APB access with ``pslverr``, and an access that
+  starts after ``core_rst_n`` rises is served normally. Software configures the block
+  after both.
 
 Scan
 ----

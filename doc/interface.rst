@@ -201,12 +201,13 @@ framing (a ``sop`` inside a packet closes the open packet), that was open when i
 side went down, or that loses words at a full MAC FIFO is written and counted as usual,
 ends with an error flag on its last cell, and is also counted in the port's ``ERRORS``;
 one that lost words is counted in ``OVERFLOWS`` as well. ``ERRORS`` counts every packet
-that ends in error, whatever its outcome, a runt included. ``OCTETS`` counts the bytes
-written, so a packet that lost words counts only those that reached the buffer. At overflow, the last word that
-still finds an entry is written as the errored end. Packets that find no entry at all are
-lost whole; one or more such packets in a row count once in ``OVERFLOWS`` and ``ERRORS``,
-when the next packet's first word is written. Words outside a packet (``valid`` without a preceding ``sop``)
-are discarded.
+that ends in error, whatever its outcome, a runt included. A cut alone does not count in
+``ERRORS``. ``OCTETS`` counts the bytes written, so a packet that lost words counts only
+those that reached the buffer. At overflow, the last word that still finds an entry is
+written as the errored end. Packets that find no entry at all are lost whole; one or more
+such packets in a row count once in ``OVERFLOWS`` and ``ERRORS``, when the next packet's
+first word is written. Words outside a packet (``valid`` without a preceding ``sop``) are
+discarded.
 
 Classification. The class is taken at the first cell of a packet (its first 32 bytes):
 
@@ -231,6 +232,10 @@ packet arrives or the packet ends:
 * the packet ends: the held cell and the last cell are written (both fit, since a held
   cell is written only with a second cell free).
 
+The MAC side passes each word on when the next word is sampled (an ``eop`` word at once),
+so a cell arrives once its last word and the word after it have been sampled, or the
+packet has ended.
+
 A cell counts in its class's occupancy from the moment it enters write staging until the
 top returns its credit.
 
@@ -248,10 +253,10 @@ classes of a port may interleave cell by cell, and the order across ports is fre
 Read scheduling
 ---------------
 
-A 64-slot calendar names a port for each core cycle. The slot counter is 0 in the first
-core cycle out of reset and advances by one every cycle. A port is eligible when it has
-a descriptor at the top, its ``PAUSE`` bit is clear, and no urgent write waits for the
-group of its next descriptor. An urgent write waits for group ``g`` in cycle ``t`` when
+A 64-slot calendar names a port for each core cycle. The slot counter is 0 in the cycle
+that the fifth core edge of the Resets section starts, and advances by one every cycle.
+A port is eligible when it has a descriptor at the top, its ``PAUSE`` bit is clear, and
+no urgent write waits for the group of its next descriptor. An urgent write waits for group ``g`` in cycle ``t`` when
 its head entry, with ``wr_urgent`` high, was offered for ``g`` in cycle ``t-1`` and not
 placed then. The one-cycle delay keeps the partitions' pins out of the grant loop. If the slot's port is eligible it is granted; otherwise
 the slot goes to the eligible port with the highest ``WEIGHT``, and among equal weights
@@ -285,8 +290,9 @@ address    name              type reset            fields
 0x004      ``PAUSE``         RW   0                [7:0] pause bit of each port
 0x008      ``WEIGHT``        RW   0x1111_1111      [4n+3:4n] weight of port n
 0x010      ``CELLS_OUT``     RO   0                cells presented on the output
-0x014      ``URGENT_LOSS``   RO   0                cycles in which an eligible port was
-                                                   held back by urgency
+0x014      ``URGENT_LOSS``   RO   0                cycles in which a port with a
+                                                   descriptor and its ``PAUSE`` bit clear
+                                                   was held back by urgency
 0x100+4s   ``CALENDAR[s]``   RW   s mod 8          [2:0] port of slot s (s = 0 to 63)
 ========== ================= ==== ================ ======================================
 
@@ -302,14 +308,16 @@ offset         name                 type reset          fields
 0x010          ``PCP_MAP``          RW   p >> 1         [3p+2:3p] class of PCP p
 0x020+4k       ``DSCP_MAP[k]``      RW   d >> 4         [3j+2:3j] class of DSCP 8k+j
                                                         (k = 0 to 7)
-0x100+0x20c    ``BASE[c]``          RW   see below      [10:0] first cell of class c
-0x104+0x20c    ``LIMIT[c]``         RW   see below      [10:0] last cell, [16] region enable
+0x100+0x20c    ``BASE[c]``          RW   see below      [10:0] first cell of class c, staged
+0x104+0x20c    ``LIMIT[c]``         RW   see below      [10:0] last cell, [16] region enable,
+                                                        both staged, and a write sets the
+                                                        pending bit
 0x108+0x20c    ``HEADROOM[c]``      RW   48             [10:0] cells
 0x10C+0x20c    ``XOFF[c]``          RW   0x7FF          [10:0] cells
 0x110+0x20c    ``XON[c]``           RW   0              [10:0] cells
 0x114+0x20c    ``CLASS_STATUS[c]``  RO   0              [11:0] occupancy, [16] XOFF state,
-                                                        [17] carve change pending,
-                                                        [18] packet open
+                                                        [17] carve change pending (set by a
+                                                        ``LIMIT`` write), [18] packet open
 0x400+0x20c    ``PKTS[c]``          RO   0              accepted packets
 0x404+0x20c    ``OCTETS_LO[c]``     RO   0              octets of accepted packets, bits
                                                         31:0
@@ -329,11 +337,12 @@ Reset carve. Classes 0 to 3 of port ``N`` are enabled with ``BASE = 256N + 64c``
 default maps send every priority to classes 0 to 3, so every port can take traffic at
 reset with the default headroom of one maximum frame (48 cells).
 
-Carve changes. A write to ``BASE[c]`` or ``LIMIT[c]`` goes to a staged copy and sets
-the pending bit. The staged base and limit take effect together, and the pending bit
-clears, in the first cycle in which the class holds no cell and has no open packet; the
-head and tail then restart at the new base. While the bit is set, packets of the class
-are tail drops. A read returns the staged value.
+Carve changes. A write to ``BASE[c]`` only stages the base and leaves the pending bit
+as it is. A write to ``LIMIT[c]`` stages the limit and the enable, completes the staged
+pair and sets the pending bit. The staged base, limit and enable take effect together,
+and the pending bit clears, in the first cycle in which the class holds no cell and has
+no open packet. The head and tail then restart at the new base. While the bit is set,
+packets of the class are tail drops. A read returns the staged value.
 
 Octet counters. Read ``OCTETS_LO[c]`` first: that read also copies bits 47:32 of the
 same count into ``OCTETS_HI[c]``, so the pair is one snapshot.
@@ -361,7 +370,8 @@ configuration under traffic        maps and ``DEFAULT_CLASS``: from the next pac
                                    first cell; ``HEADROOM``, ``XOFF``, ``XON``,
                                    ``URGENT_LEVEL``, ``CALENDAR``, ``WEIGHT``,
                                    ``PAUSE``: from the next cycle; ``BASE``, ``LIMIT``:
-                                   staged as above
+                                   staged as above. A register write has taken effect
+                                   by the time its ``pready`` rises.
 two APB accesses                   APB allows one at a time; the next starts after
                                    ``pready``
 ================================== ===================================================
@@ -373,35 +383,56 @@ Resets
 synchronous reset of two more stages, so every core register leaves reset at the fifth
 rising edge of ``core_clk`` counted from the first that samples ``core_rst_n`` high.
 
+Each reset must be held low for at least two cycles of its own clock, and at power-up all
+of them together for at least two APB cycles (20 ns), with every clock running.
+
 ============================ =========================================================
 reset alone                  what is seen
 ============================ =========================================================
 ``core_rst_n``               no cell is presented; buffer, queues, counters and
                              registers return to their reset values; APB accesses end
-                             with ``pslverr``; each MAC side drops words until the core
-                             side is up again and a new packet starts
+                             with ``pslverr``, and an access that starts after
+                             ``core_rst_n`` rises is served normally; each MAC side
+                             drops words until the core side is up again and a new
+                             packet starts
 ``macN_rx_rst_n``            port N's MAC side drops its words once the reset has
                              passed its three-stage synchronizer (words sampled
                              before that are taken); the open packet of that
                              port is closed as errored; other ports and the core go on;
                              after the reset, words are taken from the first ``sop``
-                             after the core side has realigned the FIFO
-``apb_rst_n``                the access in progress is abandoned (no ``pready``); the
-                             register write it carried is made in full or not at all;
-                             registers keep their values; the first access after the
-                             reset is served normally, with wait states until the core
-                             half is ready
+                             after the core side has realigned the FIFO and the MAC
+                             side is up again. ``PORT_STATUS[8]`` reads 1 from then
+                             (within three core cycles), at most 12 MAC and 24 core
+                             cycles (54 ns) after the later of the port's and the
+                             core's reset ends, plus the time that the core side
+                             takes to read out words still in the FIFO. A packet
+                             that starts while the MAC side is not up is dropped whole
+                             and counted nowhere.
+``apb_rst_n``                the access in progress is abandoned; ``pready`` can still
+                             rise at the first three APB edges after ``apb_rst_n``
+                             falls, while the reset passes its synchronizer, and such
+                             an access is complete (its write is made); the register
+                             write of an abandoned access is made in full or not at
+                             all; registers keep their values; the first access after
+                             the reset is served normally, with wait states until the
+                             core half is ready
 ============================ =========================================================
 
 MAC FIFO reset unit. The write pointer (MAC side) and read pointer (core side) of a
 port's FIFO are reset together by a handshake, so that no pointer ever steps by more
 than one Gray bit while the other side reads it:
 
-1. The MAC side is ``up`` only while it is out of reset and the core side is up. While
-   it is not up it writes nothing, and once the core side is seen down it clears the
-   write pointer to 0 and reports ``parked``.
-2. The core side goes down in core reset and when it sees the MAC side leave ``up``. A
-   packet open at that moment is closed as errored.
+1. The MAC side is ``up`` only while the core side is up, and it leaves ``up`` after its
+   own reset as in step 2. While it is not up it writes nothing, and once the core side
+   is seen down it clears the write pointer to 0 and reports ``parked``.
+2. Words sampled at the MAC edge at which the synchronized MAC reset falls, and later,
+   are not taken. At the next MAC edge the MAC side writes its held word (the newest
+   word of an open packet, which it otherwise keeps until the next word is sampled) as
+   that packet's end, as sent if it carries ``eop`` and otherwise as an errored end. It
+   leaves ``up`` one MAC edge later, so the core side sees the write pointer's step
+   first. The core side, on seeing the MAC side leave ``up``, stays up and reads the FIFO
+   empty, then goes down, and a packet still open is then closed as errored. In core
+   reset the core side goes down at once.
 3. The core side comes up after it has seen ``parked``, with the MAC side not ``up``
    and the synchronized pointer unchanged, for eight cycles in a row; it then loads its
    read pointer from that pointer.

@@ -191,11 +191,12 @@ so that packets are admitted only into an empty region. Software that needs eigh
 classes and standard frames carves unequal regions. Classes 4 to 7 are disabled at reset
 for this reason.
 
-Carve changes. A change of ``BASE`` or ``LIMIT`` is staged and takes effect once the class
-holds no cell and has no open packet (design review, S2). Software writes both registers
-and polls the pending bit of ``CLASS_STATUS``. Packets of the class are tail drops
-meanwhile, so a class that must not lose traffic is first mapped elsewhere. Regions of
-different classes must not overlap, and the hardware does not check it.
+Carve changes. A new carve is staged and takes effect once the class holds no cell and
+has no open packet (design review, S2). Software writes ``BASE``, then ``LIMIT``, and
+polls the pending bit of ``CLASS_STATUS``, which the ``LIMIT`` write sets. Packets of the
+class are tail drops meanwhile, so a class that must not lose traffic is first mapped
+elsewhere. Regions of different classes must not overlap, and the hardware does not
+check it.
 
 A cell counts in its class's occupancy from write staging until its credit returns, so a
 cell is never overwritten before it has been read.
@@ -205,11 +206,11 @@ PFC and urgency
 
 Each class has an XOFF state with hysteresis between ``XOFF`` and ``XON``. When ``XON``
 is at or above ``XOFF`` the set condition wins. The defaults (``XOFF`` 0x7FF, ``XON`` 0)
-never pause. Software sets ``XOFF`` so that the cells which arrive between the pause
-request and the link partner's reaction still fit above it. ``pfc_xoff`` leaves from
-core registers. It is quasi-static and the MAC synchronizes it, so it carries a maximum
-delay of one core period and no hold check, and that reason is written above the
-constraint.
+never pause a region of fewer than 2,047 cells. Software sets ``XOFF`` so that the cells
+which arrive between the pause request and the link partner's reaction still fit above
+it. ``pfc_xoff`` leaves from core registers. It is quasi-static and the MAC synchronizes
+it, so it carries a maximum delay of one core period and no hold check, and that reason
+is written above the constraint.
 
 ``wr_urgent`` rises when the MAC FIFO, as the core side sees it, holds more than
 ``URGENT_LEVEL`` words (16 by default). At line rate a stalled port's FIFO gains 0.37
@@ -357,20 +358,26 @@ both levels therefore leaves reset at the same edge. The stages fan out as a tre
 registers and are timed as ordinary single-cycle paths.
 
 MAC reset. Each partition synchronizes its MAC reset in its own MAC domain. The MAC side's
-write pointer has no reset, so a MAC reset never steps it. The pointer pair is reset only
-by the handshake below.
+write pointer has no reset, and the pointer pair is reset only by the handshake below.
 
 MAC FIFO handshake. The write pointer (MAC side) and read pointer (core side) are reset
-together by the four steps of the Interface note. A Gray pointer must never step by more
-than one bit while the other side uses it, and the handshake keeps both jumps away from
-their readers:
+together by the four steps of the Interface note. A MAC reset ends the stream before the
+MAC side leaves ``up``. No word sampled from the MAC edge at which the synchronized reset
+falls is taken. At the next edge the MAC side writes its held word as the packet's end
+(as sent with ``eop``, otherwise errored), and it lowers ``up`` one edge later, so the
+core side sees the write pointer's last step first. The core side stays up when it sees
+the MAC side leave, reads the FIFO empty and only then goes down, so every word that the
+MAC side wrote is read. A packet still open at that point is closed as errored.
+
+A Gray pointer must never step by more than one bit while the other side uses it, and
+the handshake keeps both jumps away from their readers:
 
 * The write pointer jumps to 0 only after the MAC side has seen the core side down.
   The core side uses it only after it has stayed unchanged, with ``parked`` seen and the
   MAC side not up, for eight core cycles in a row. A value caught halfway through the
   jump leaves the synchronizer within one cycle, so eight cycles leave a wide margin.
 * The read pointer jumps only when the core side loads it while coming up. At that time
-  the MAC side is parked and does not use it. The core side reports up one cycle after
+  the MAC side is parked and does not use it. The core side reports up four cycles after
   the load, so the MAC side, whose synchronizers have the same depth, never sees up
   with a read pointer still in flight.
 
@@ -384,15 +391,21 @@ loads 0. A packet that is open when the core side goes down is closed as errored
 the handshake the MAC side takes words from the next ``sop``.
 
 APB reset. The APB half of the bridge resets from its own synchronizer on ``apb_clk``.
-The core half resets from the APB half's synchronized reset, carried into ``core_clk`` by
-a second synchronizer and ORed with the core reset. The APB half clears its request at
-the edge its reset asserts, and the core half sees the request fall and its own reset
-through synchronizers of equal depth. The core half accepts a request only after seeing
-it low since its reset, so a short pulse cannot replay the last request (design review,
-R7). The APB half's address, data and write-direction registers have no reset and are
-loaded only while the request is low, so a write that the core half has started is made
-in full with the values it was issued with. While the core domain is in reset, a
-synchronized status bit makes the APB half end every access with ``pslverr``.
+The core half resets from the APB half's synchronized reset alone, carried into
+``core_clk`` by a second three-stage synchronizer. The APB half clears its request at the
+first APB edge after its synchronized reset falls. The core half enters reset 3 to 4 core
+cycles after that reset falls, well inside the 10 ns APB cycle, so it is in reset before
+it sees the request fall. It accepts a request only after it has seen the request low
+since its own reset, so no request is replayed after a reset, however short (design
+review, R7). The APB half's address, data and write-direction registers have no reset
+and are loaded only while the request is low, so a write that the core half has started
+is made in full with the values it was issued with. After its reset the APB half starts
+an access only once it has seen the core half's ``up`` bit low and then high, so the
+first access waits until the core half has left its own reset.
+
+The core reset does not reset the bridge. While ``core_rst_n`` holds the core in reset,
+the core half answers each access itself with ``pslverr`` and sends nothing to the
+register bus, and it ends an access already on the bus in the same way.
 
 Crossings
 ---------
@@ -400,8 +413,8 @@ Crossings
 * MAC side to core and back: the Gray write and read pointers and the ``up``,
   ``parked`` and core ``up`` status bits, each through three synchronizer stages.
 * FIFO words: through the macros, qualified by the synchronized pointer.
-* APB bridge: request and acknowledge through synchronizers, with the address, write
-  data and read data held stable while they are read.
+* APB bridge: request, acknowledge and the core half's ``up`` bit through synchronizers,
+  with the address, write data and read data held stable while they are read.
 * Reset inputs: through the reset synchronizers.
 * PFC outputs: from core registers to the MAC, quasi-static (see PFC and urgency).
 
@@ -486,8 +499,8 @@ first global placement. Scan ports are declared in the RTL and tied off until st
 
 * Partition: chain 0 holds the MAC-side flops (about 200, estimate) and chains 1 to 5
   the core-side flops (about 760 each, estimate).
-* Top: chain 48 holds the APB-side flops of the bridge and chains 49 to 59 the core flops
-  (about 760 each, estimate).
+* Top: chains 48 to 58 hold the core flops (about 840 each) and chain 59 the APB-side
+  flops of the bridge (93), as the Integration notes' Scan table gives them.
 
 Clock gates are ``ICGx1`` behind the ``clock_gate`` wrapper, with the test enable on
 ``scan_en``. They gate the staging and assembly registers, the group write and lane
