@@ -121,10 +121,12 @@ top-route: top-cts
 
 # ECO ROUTING, FILL, EXTRACTION AND IR ESTIMATE
 # The stage's database, DEF, netlist and SPEF are kept as 7_finish.*, the
-# input of the stage after it.
+# input of the stage after it. A run of this stage always runs the pads stage
+# again, which writes final.*, even when it leaves the same database.
 top_finish_inputs = $(TOP_BUILD)/6_route.odb $(TOP_ROUTED_COMMON) flow/ingress_buffer/finish.tcl
 top_finish_command = $(call layout_stage,flow/ingress_buffer/finish.tcl,$(TOP_BUILD)/7_finish.log) \
-  && for kind in odb def v spef; do mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/7_finish.$$kind; done
+  && for kind in odb def v spef; do mv $(TOP_BUILD)/final.$$kind $(TOP_BUILD)/7_finish.$$kind; done \
+  && rm -f $(TOP_BUILD)/8_pads.key
 top-finish: top-route
 	$(call top_keyed_stage,7_finish,$(top_finish_inputs),$(top_finish_command))
 

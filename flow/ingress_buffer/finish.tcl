@@ -315,6 +315,73 @@ foreach inst [$block getInsts] {
 }
 puts "threshold voltage recovery: $recovered cells from SLVT to LVT"
 
+# SLEWS ON ROUTED WIRES
+# The timing ECO left two pins over the slew limit at SS on their routed wires:
+# an INVxp67 driving 29 um to a buffer that the ECO had placed (run 044). A
+# design-rule repair of the whole top here inserted 4,440 buffers and lost
+# 131 ps of setup. Only the driver of each net with a pin over its limit is
+# sized up, to the next wider cell of its kind and threshold voltage, and the
+# changed nets are routed again, up to three times.
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc wider_twin {master} {
+  if {![regexp {^([A-Z0-9]+)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> kind flavour]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp "^${kind}x\[0-9p\]+f?${flavour}\$" [$candidate getName]] \
+          || [$candidate getWidth] <= [$master getWidth]} {
+        continue
+      }
+      if {$best eq "" || [$candidate getWidth] < [$best getWidth]} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  read_routed_parasitics
+  set pins [slew_violators]
+  if {![llength $pins]} {
+    break
+  }
+  set drivers {}
+  foreach pin $pins {
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    set driver [net_driver $net]
+    if {$driver ne "" && $driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach driver $drivers {
+    set twin [wider_twin [$driver getMaster]]
+    if {$twin eq ""} {
+      error "no wider cell for [$driver getName] ([[$driver getMaster] getName]), over its slew limit"
+    }
+    puts "slew round $round: [$driver getName] [[$driver getMaster] getName] to [$twin getName]"
+    $driver swapMaster $twin
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/7_finish.drc.slew_$round.rpt -verbose 1
+  set violations [finish_routing]
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect
