@@ -189,12 +189,14 @@ flat_estimate = $(if $(FLAT_TOP_STAGE),( FLOW_SETTINGS=$(TOP_SETTINGS) FLAT_CHEC
 
 # FLAT TIMING
 # Setup at SS and hold at FF in each mode, one corner per session. Ideal clocks
-# stand in only while the top has no clock tree.
+# stand in only while the top has no clock tree. Each mode's flat constraints
+# follow the top's and add what the partition's own constraints hold: the FIFO
+# macro's derate and, in func, the bounds of its crossings.
 FLAT_TIMING_BUILD ?= $(CHECKS_BUILD)/flat_timing
 FLAT_MODES ?= func shift capture
 FLAT_SDC_func ?= $(TOP_SDC) constraints/ingress_buffer.func.flat.sdc
-FLAT_SDC_shift ?= constraints/ingress_buffer.shift.sdc
-FLAT_SDC_capture ?= constraints/ingress_buffer.capture.sdc
+FLAT_SDC_shift ?= constraints/ingress_buffer.shift.sdc constraints/ingress_buffer.shift.flat.sdc
+FLAT_SDC_capture ?= constraints/ingress_buffer.capture.sdc constraints/ingress_buffer.capture.flat.sdc
 FLAT_CLOCKS ?= $(if $(filter 1_% 2_% 3_% 4_%,$(FLAT_TOP_STAGE)),ideal,propagated)
 
 # $(1) mode, $(2) corner

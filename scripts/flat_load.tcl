@@ -33,8 +33,9 @@ if {$clocks eq "ideal"} {
 }
 
 # LIBRARIES
-# One corner per session. The macros have a typical view only, which serves
-# both corners under the constraints' wider derate.
+# One corner per session. The SRAM and FIFO macros have a typical view only,
+# which serves both corners with twice the usual derate. The top's constraints
+# give it to the SRAM, and the flat constraints of each mode to the FIFO macro.
 set corner_libs $slow_libs
 if {$corner eq "fast"} {
   set corner_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]

@@ -294,6 +294,31 @@ def figures_of(text):
     return figures
 
 
+CROSSING = re.compile(r"^crossing (\S+) (\S+) (\S+) (setup|hold) (\S+): (max delay|min delay|clock edges), slack (\S+)$")
+
+
+def crossing_faults(body, expected):
+    """Faults of the crossings that a flat section lists, and a summary: every endpoint of a path
+    between two clocks must be bounded by a max delay and have no hold check, and the partition
+    copies must hold the expected number of them."""
+    listed = re.search(r"^(\d+) crossing endpoints$", body, re.MULTILINE)
+    if not listed:
+        return ["no list of crossing endpoints"], ""
+    found = [CROSSING.match(line).groups() for line in body.split("\n") if CROSSING.match(line)]
+    if len(found) != int(listed.group(1)):
+        return [f"{listed.group(1)} crossing endpoints announced, {len(found)} listed"], ""
+    faults = [f"{pin} ({launch} to {capture}): timed by the clock edges, no max delay"
+              for _, launch, capture, check, pin, bound, _ in found if check == "setup" and bound != "max delay"]
+    faults += [f"{pin} ({launch} to {capture}): a hold check between the clocks"
+               for _, launch, capture, check, pin, _, _ in found if check == "hold"]
+    setup = [item for item in found if item[0] != "top" and item[3] == "setup"]
+    bounded = sum(1 for item in setup if item[5] == "max delay")
+    if len(setup) != expected:
+        faults.append(f"{len(setup)} crossing endpoints in the partitions, {expected} expected")
+    summary = f"{bounded} of {expected} crossing endpoints in the partitions bounded by a max delay"
+    return faults, summary
+
+
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 SIGNOFF_TOLERANCE_PS = 2.0
 
@@ -315,18 +340,29 @@ def signoff_figures(path):
 
 
 def read_explained(path):
-    """{(level, mode, corner, kind): cause} of the differences that have a written cause."""
+    """{(level, mode, corner, kind): (path end, cause)} of the differences that have a written cause."""
     causes = {}
     with open(path) as file:
         for number, line in enumerate(file, 1):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
-            words = text.split(None, 4)
-            if len(words) < 5 or words[3] not in ("setup", "hold"):
-                raise ValueError(f"{path}:{number}: not 'LEVEL MODE CORNER setup|hold cause'")
-            causes[tuple(words[:4])] = words[4]
+            words = text.split(None, 5)
+            if len(words) < 6 or words[3] not in ("setup", "hold"):
+                raise ValueError(f"{path}:{number}: not 'LEVEL MODE CORNER setup|hold PATH_END cause'")
+            causes[tuple(words[:4])] = (words[4], words[5])
     return causes
+
+
+def worst_path_ends(body, kind, slack):
+    """Start and end point of the reported path of the kind whose slack is the worst one."""
+    path_type = "max" if kind == "setup" else "min"
+    for block in body.split("Startpoint: ")[1:]:
+        ending = re.search(r"^Endpoint: (\S+)", block, re.MULTILINE)
+        found = re.search(r"(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)", block)
+        if ending and found and f"Path Type: {path_type}" in block and abs(float(found.group(1)) - slack) < 0.01:
+            return block.split()[0], ending.group(1)
+    return None
 
 
 def check_report(args):
@@ -346,6 +382,15 @@ def check_report(args):
         elif current:
             sections[current].append(line)
     references = dict(item.split("=", 1) for item in args.reference)
+    bounded = {}
+    for item in args.bounded:
+        section, count = item.split("=", 1)
+        bounded[section] = int(count)
+        if section not in args.section:
+            args.section.append(section)
+    if not args.section:
+        print("load test: no section named: FAIL")
+        return 1
     status = 0
     signoff = {}
     for item in args.signoff:
@@ -412,11 +457,21 @@ def check_report(args):
                 row[4], row[6] = reference["setup"], reference["hold"]
                 for kind in ("setup", "hold"):
                     difference = figures[kind] - reference[kind]
-                    cause = causes.get((level, mode, corner, kind))
+                    written = causes.get((level, mode, corner, kind))
+                    cause = written[1] if written else None
                     if abs(difference) > SIGNOFF_TOLERANCE_PS:
+                        ends = worst_path_ends(body, kind, figures[kind])
                         if cause is None:
                             notes.append(f"{kind} differs from the sign-off by {difference:+.2f} ps "
                                          f"({reference[kind]:+.2f} ps) and no cause is written")
+                            verdict = "FAIL"
+                        elif ends is None:
+                            notes.append(f"no reported {kind} path has the worst slack, so the written cause "
+                                         f"cannot be matched to it")
+                            verdict = "FAIL"
+                        elif written[0] not in ends:
+                            notes.append(f"the written cause names {written[0]}, but the worst {kind} path runs "
+                                         f"from {ends[0]} to {ends[1]}")
                             verdict = "FAIL"
                         else:
                             notes.append(f"{kind} {difference:+.2f} ps from the sign-off: {cause}")
@@ -425,6 +480,17 @@ def check_report(args):
                         notes.append(f"{kind} within {SIGNOFF_TOLERANCE_PS:.0f} ps of the sign-off")
                         if cause is not None:
                             row[7] = f"(written cause no longer needed) {cause}"
+        if item in bounded:
+            faults, crossings = crossing_faults(body, bounded[item])
+            for fault in faults[:10]:
+                print(f"load test: {name}: {fault}")
+            if len(faults) > 10:
+                print(f"load test: {name}: and {len(faults) - 10} more crossing faults")
+            if crossings:
+                notes.append(crossings)
+            if faults:
+                notes.append(f"{len(faults)} crossing faults")
+                verdict = "FAIL"
         if verdict == "FAIL":
             status = 1
             for note in notes:
@@ -459,14 +525,18 @@ def main():
     sdc.add_argument("--forbid", action="append", default=[], help="a path that must not appear")
     report = commands.add_parser("report", help="a load test report with a section for each level, mode and corner")
     report.add_argument("report")
-    report.add_argument("--section", action="append", required=True, metavar="LEVEL/MODE/CORNER")
+    report.add_argument("--section", action="append", default=[], metavar="LEVEL/MODE/CORNER")
     report.add_argument("--reference", action="append", default=[], metavar="LEVEL/MODE/CORNER=FILE",
                         help="slack of the same mode on the layout, which the section must repeat")
+    report.add_argument("--bounded", action="append", default=[], metavar="LEVEL/MODE/CORNER=COUNT",
+                        help="a flat section in which every endpoint of a path between two clocks must be "
+                             "bounded by a max delay with no hold check, COUNT of them in the partition copies")
     report.add_argument("--tolerance", type=float, default=0.05, help="ps")
     report.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT",
                         help="the sign-off's report.json, whose setup and hold figures of each mode and corner "
                              "the section must come within 2 ps of, unless --explained gives the cause")
-    report.add_argument("--explained", help="file of written causes: LEVEL MODE CORNER setup|hold cause")
+    report.add_argument("--explained", help="file of written causes: LEVEL MODE CORNER setup|hold PATH_END cause, "
+                        "where PATH_END is the start or end point of the section's worst path of that kind")
     report.add_argument("--table", help="reStructuredText table of the comparison")
     args = parser.parse_args()
     check = {"pins": check_pins, "sdc": check_sdc, "report": check_report}[args.command]

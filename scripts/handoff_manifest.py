@@ -22,8 +22,10 @@ USES = [
     ("the capture cycle (test_mode high, scan_en low)",
      "ingress_buffer_capture_*.lib and ingress_buffer.capture.CORNER.sdc: setup at SS, hold at FF"),
     ("the block timed as a netlist (flat)",
-     "ingress_buffer.v and ingress_port.v with ingress_buffer.spef and ingress_port.spef read under each "
-     "partition instance, and the mode's ingress_buffer SDC"),
+     "ingress_buffer.v and ingress_port.v linked flat, ingress_buffer.spef and ingress_port.spef read under each "
+     "partition instance, ingress_buffer.MODE.CORNER.sdc and then ingress_buffer.MODE.CORNER.flat.sdc, which adds "
+     "the FIFO macro's derate and, in func, the bounds of the crossings inside the partitions; the top's "
+     "constraints alone leave those crossings as paths between unrelated clocks"),
     ("timing of one partition alone, or the top with partitions as macros",
      "ingress_port_MODE_CORNER.lib and ingress_port.lef of the same mode and corner for all eight "
      "partitions; the top's sign-off itself read the func models in every mode"),
@@ -37,9 +39,17 @@ ROUTED = {
 }
 
 
-def describe(level, name, sdcs):
+def describe(level, name, sdcs, flat_sdcs):
     """How a delivered file was made, or None for a file that the hand-off does not know."""
     routed = ROUTED[level]
+    match = re.fullmatch(rf"{level}\.(\w+)\.(slow|typical|fast)\.flat\.sdc", name)
+    if match and match.group(1) in flat_sdcs and level == "ingress_buffer":
+        mode, corner = match.groups()
+        crossings = (" and the bounds of the crossings between each partition's MAC clock and the core clock"
+                     if mode == "func" else "")
+        return (f"Copy of {flat_sdcs[mode]}, which is plain SDC and the same at every corner: the FIFO macro's "
+                f"derate{crossings}, as the partition's own constraints of {mode} hold them. It is read after "
+                f"{level}.{mode}.{corner}.sdc when both netlists are linked flat.")
     if name == f"{level}.gds":
         merged = "the kit's cell layouts" + (" and the partition's GDS" if level == "ingress_buffer" else "")
         return f"Copy of final.gds, merged by the GDS step (flow/merge_gds.py) from the routed DEF with {merged}."
@@ -140,12 +150,15 @@ def main():
     parser.add_argument("--checks", type=Path, required=True)
     parser.add_argument("--rules", type=Path, required=True, help="the kit's extraction rules")
     parser.add_argument("--sdc", action="append", required=True, metavar="LEVEL/MODE=FILE")
+    parser.add_argument("--flat-sdc", action="append", required=True, metavar="MODE=FILE",
+                        help="the top's flat constraints of a mode")
     args = parser.parse_args()
 
     sdcs = {}
     for item in args.sdc:
         key, path = item.split("=", 1)
         sdcs[tuple(key.split("/"))] = path
+    flat_sdcs = dict(item.split("=", 1) for item in args.flat_sdc)
 
     # FILES
     rows = []
@@ -155,7 +168,7 @@ def main():
         if not names:
             raise SystemExit(f"{folder}: empty")
         for name in names:
-            how = describe(level, name, sdcs)
+            how = describe(level, name, sdcs, flat_sdcs)
             if how is None:
                 raise SystemExit(f"{folder / name}: no description of how it was made")
             rows.append((f"{level}/{name}", (folder / name).stat().st_size, how))
@@ -164,7 +177,9 @@ def main():
                  "Load test (flow/handoff_load.tcl): for each level, mode and corner, a fresh session reads the "
                  "kit's LEFs and the corner's Liberty, the delivered abstract, timing model of the mode and corner, "
                  "netlist, SPEF and the mode's constraints (the top also the partition's delivered abstract and "
-                 "model of the same mode and corner) and reports timing."))
+                 "model of the same mode and corner) and reports timing. The flat sessions, each mode at SS and "
+                 "FF, link both delivered netlists with both SPEFs, read the top's constraints and then the flat "
+                 "ones, report timing and list every endpoint of a path between two clocks with what bounds it."))
     table = args.handoff / "load_test_table.rst"
     rows.append(("load_test_table.rst", table.stat().st_size,
                  "The load test's worst setup and hold of each level, mode and corner beside the sign-off's "
@@ -174,6 +189,8 @@ def main():
         names = [f"{level}.lef", f"{level}.v", f"{level}.spef"]
         names += [f"{level}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
         names += [f"{level}.{mode}.{corner}.sdc" for mode in MODES for corner in CORNERS]
+        if level == "ingress_buffer":
+            names += [f"{level}.{mode}.{corner}.flat.sdc" for mode in MODES for corner in CORNERS]
         for name in names:
             if not (args.handoff / level / name).is_file():
                 raise SystemExit(f"{args.handoff / level / name}: missing")
@@ -237,7 +254,10 @@ def main():
               "tighter than the layout.", "",
               "* The load test times each level, mode and corner from the delivered files, and its worst setup "
               "and hold stand beside the sign-off's in load_test_table.rst. Its figures show that the views "
-              "load and agree with the sign-off, and are no sign-off figures.", ""]
+              "load and agree with the sign-off, and are no sign-off figures. The flat rows have no sign-off "
+              "figure of their own. In their func sessions every endpoint of a path between two clocks must be "
+              "bounded by a max delay and have no hold check, and the partition copies must hold the expected "
+              "number of them, or the check fails.", ""]
     lines += ["Checks", "------", "", "::", ""] + [f"   {line}" for line in checks] + [""]
 
     manifest = args.handoff / "MANIFEST.rst"
