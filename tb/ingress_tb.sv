@@ -794,6 +794,7 @@ module ingress_tb;
       "classify":        test_classify();
       "carve":           test_carve();
       "carve_pair":      test_carve_pair();
+      "carve_wrap":      test_carve_wrap();
       "pfc":             test_pfc();
       "calendar":        test_calendar();
       "banks":           test_banks();

@@ -1613,6 +1613,47 @@
     send_sizes(port, pcp, lengths);
   endtask
 
+  // Port 0 with every class moved while empty: class 2 wraps at a limit below 128,
+  // class 4 is enabled at a base with bit 4 set, next to class 3's unread cells
+  task automatic test_carve_wrap();
+    int map [8];
+
+    watchdog_ns = 10000.0;
+    map = '{0, 1, 2, 3, 4, 5, 6, 7};
+    set_pcp_map(0, map);
+    set_region(0, 2, 0, 7, 1'b1);
+    set_region(0, 3, 128, 143, 1'b1);
+    set_region(0, 4, 144, 159, 1'b1);
+    set_region(0, 0, 160, 255, 1'b1);
+    for (int c = 0; c < 5; c++)
+      set_headroom(0, c, 2);
+    check_class_status(0, 4, 0, 1'b0, 1'b0, "class 4 enabled while empty");
+
+    // Class 3 holds its 16 cells while class 4 fills the cells above them
+    set_pause(8'b0000_0001);
+    fill_class(0, 3, 8);
+    fill_class(0, 4, 8);
+    fill_class(0, 2, 2);
+    settle_paused();
+    check_class_status(0, 3, 16, 1'b0, 1'b0, "class 3 full");
+    check_class_status(0, 4, 16, 1'b0, 1'b0, "class 4 full");
+    check_class_status(0, 2, 4, 1'b0, 1'b0, "class 2 half full");
+    unpause_and_drain(0);
+
+    // Class 2 starts at cell 4 and wraps from cell 7 to cell 0
+    set_pause(8'b0000_0001);
+    fill_class(0, 2, 4);
+    settle_paused();
+    check_class_status(0, 2, 8, 1'b0, 1'b0, "class 2 full after its wrap");
+    unpause_and_drain(0);
+
+    sb.final_check();
+    for (int c = 0; c < 5; c++)
+      check_class_counters(0, c);
+    reg_check(class_reg(0, 4, PKTS), 32'd8, "PKTS port 0 class 4");
+    reg_check(REG_CELLS_OUT, 32'(sb.cells_seen), "CELLS_OUT");
+  endtask
+
   task automatic test_carve_pair();
     int map [8];
     int share;
