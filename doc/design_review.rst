@@ -114,9 +114,12 @@ covering runs named
        class 0's head points outside its new region.
      - high
      - ``BASE`` and ``LIMIT`` are staged and take effect together once the class holds no
-       cell and has no open packet. New packets of the class are tail drops meanwhile,
-       and ``CLASS_STATUS`` shows a pending bit.
-     - ``+test=carve``
+       cell and has no open packet. A ``BASE`` write only stages, and the ``LIMIT`` write
+       completes the pair and sets the pending bit. New packets of the class are tail
+       drops meanwhile, and ``CLASS_STATUS`` shows the pending bit.
+     - ``+test=carve``, ``+test=carve_pair`` (a class moved by the two writes with traffic
+       between them), ``+test=carve_wrap`` (a wrap at a limit below 128, a class enabled
+       beside another's unread cells)
    * - S3
      - A 48-bit octet count at 0xFFFF_FFF0 is read low word first, and a 64-byte packet
        is counted before the high word is read. The high word then reads 1, and the pair
@@ -135,6 +138,8 @@ covering runs named
        parked. The core side loads its read pointer from the settled write pointer and
        then comes up.
      - ``+test=reset_mac`` (with a burst of short MAC reset pulses at shifting phases),
+       ``+test=reset_mac_words`` (the word sampled just before the reset, a packet that
+       ends at the reset's edge, words left in the FIFO behind a held core clock),
        ``+test=reset_core``, the power-up of every run, and the four-state reset check
        (``make reset-xcheck``)
    * - C1
@@ -151,9 +156,9 @@ covering runs named
        placement estimates, the spine's 22 ps earlier for what routing adds there, and
        further where its earliest register would break the skew limit. The partition's
        tree is SLVT but for its macro clock buffers (14 ps).
-     - Runs 031 to 040, ``clock-tree-routed`` and ``clock-tree-flat``: in run 040 the top's
-       flops come 295 to 338 ps after the pin, the SRAM clock pins 289 to 303 ps, the
-       partitions' flops 321 to 373 ps, with 79 ps of skew across the hierarchy, and no
+     - Runs 031 to 044, ``clock-tree-routed`` and ``clock-tree-flat``: in run 044 the top's
+       flops come 297 to 331 ps after the pin, the SRAM clock pins 284 to 300 ps, the
+       partitions' flops 312 to 376 ps, with 80 ps of skew across the hierarchy, and no
        clock pin is over 60 ps of slew at TT
    * - C2
      - In shift the partition assumes its two clock pins aligned, the top balances them
@@ -168,7 +173,8 @@ covering runs named
        band. The reset paths that ``test_mode`` opens past each MAC reset synchronizer,
        which the partition's functional view does not carry, get a delay cell at each
        partition's reset pin.
-     - Runs 031, 034, 036 to 040, ``flat-timing`` (shift, hold at FF): +8.8 ps in run 040
+     - Runs 031, 034, 036 to 044, ``flat-timing`` (shift, hold at FF): +3.6 ps in run 044,
+       the worst path of the whole load (a scan path between two write lanes at the top)
    * - C3
      - The top's routing depends on a few picoseconds of a partition output: with
        ``wr_valid`` 26 ps later, setup repair piled 513 buffers at the south mouth of the
@@ -187,6 +193,6 @@ covering runs named
      - low
      - The specification states the size per level at 5 classes, placed and routed, and
        what a class costs (314 flops per partition). Nothing was padded or cut.
-     - Run 001 (counts at 4 to 8 classes), run 040 (placed and routed counts at 5
-       classes)
+     - Run 001 (counts at 4 to 8 classes), runs 040 and 044 (placed and routed counts at
+       5 classes, 192,826 and 206,001 in run 044)
 

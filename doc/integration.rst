@@ -4,7 +4,7 @@ Integration
 ``ingress_buffer`` is delivered as a hardened block of 480 x 240 um in ASAP7, with its
 eight ``ingress_port`` partitions and sixteen ``fakeram_256x128`` macros inside. These
 notes give what chip integration needs to place and connect it. Each figure names the
-run it comes from. Run 040 is the closing run, in which both levels passed sign-off and
+run it comes from. Run 044 is the closing run, in which both levels passed sign-off and
 every own check, and its layout is the delivered one. Ports and registers are defined in
 the Interface note and the design's reasons in the Specification.
 
@@ -24,7 +24,8 @@ standard-cell rows  x 1.08 to 478.87 um, the full height, cut around the macros 
 signal layers       M1 to M7 (routing from M2)
 supply layers       M9 mesh over the whole outline, M8 mesh outside the partitions, M9
                     straps as supply pins
-partitions          ``u_port_N`` at (3.024 + 60N, 160.11) um, 54 x 73.44 um, N
+partitions          ``u_port_N`` at (3.024 + 60N, 160.11) um, 54 x 73.17 um, N
+                    (run 044)
 packet buffer       16 macros of 16.72 x 84 um in upright pairs from y 54 um, five
                     pairs west of the keep-out and three east
 =================== ==================================================================
@@ -36,8 +37,8 @@ Floorplan), 83 x 83 um centred at (288, 96). The layout keeps a box 0.5 um large
 side clear of cells and of M1 to M6, from x 246 to 330 um and y 54 to 138 um. The macro
 pair to its west stands flush against it, so no gap is left between them.
 
-Over the keep-out the block runs M7 signal wires (83 nets, 77 of them the ``wr_data``
-bus of ``u_port_4`` on its way to the spine) and its M8 and M9 mesh. The block surrounds
+Over the keep-out the block runs M7 signal wires (196 nets in run 044) and its M8 and M9
+mesh. The block surrounds
 the keep-out on M1 to M6 and reserves nothing for the monitor's own supply or signals.
 
 Pins
@@ -48,23 +49,24 @@ south edges and an 84 x 24 nm shape on M4 on the west edge. They are placed by
 ``flow/ingress_buffer/floorplan.tcl`` (section PINS), which confines each group to a
 stretch of its edge and leaves the order within that stretch to the pin placer. The bits
 of a bus are therefore not in index order. The tables give the stretches in the routed
-layout of run 040, and the exact place of each pin is in that layout's DEF.
+layout of run 044, and the exact place of each pin is in that layout's DEF.
 
 North edge, M5. The pins of MAC port ``N`` stand over ``u_port_N``. Of the 1,168 MAC
-pins 1,126 lie straight above the partition pin that they feed and the others within
-1.3 um of it, except ``mac7_rx_clk``, 7.30 um west of it. Positions are given as x - 60N,
-which is the same for every port within 1.3 um except where noted.
+pins 1,160 lie straight above the partition pin that they feed and the others within
+0.48 um of it, except ``mac7_rx_clk``, 32.35 um west of it. Positions are given as x - 60N,
+which is the same for every port within 0.2 um except where noted.
 
 =============================================== ===== ========================================
 pins                                            count x - 60N (um)
 =============================================== ===== ========================================
-``macN_rx_data``                                128   5.53 to 10.81, 15.23 to 24.06 and
-                                                      46.81 to 53.34
-``macN_rx_rst_n``                               1     12.35
-``macN_rx_clk``                                 1     13.21 to 13.31 (``mac7_rx_clk`` at 6.40)
-``macN_rx_valid``, ``_sop``, ``_err``, ``_eop`` 4     13.88, 14.27, 14.36, 14.46
-``macN_rx_empty``                               4     15.52 to 19.07, among the data bits
-``macN_pfc_xoff``                               8     37.69 to 41.15
+``macN_rx_data``                                128   4.76 to 14.65, 23.68 to 34.04 and
+                                                      45.56 to 54.68
+``macN_rx_rst_n``                               1     54.88
+``macN_rx_clk``                                 1     50.46 to 50.65 (``mac7_rx_clk`` at 18.59)
+``macN_rx_valid``, ``_sop``, ``_err``, ``_eop`` 4     53.72, 52.96, 49.02, 44.51
+``macN_rx_empty``                               4     34.91 to 35.29, and 39.71 among the
+                                                      ``pfc_xoff`` bits
+``macN_pfc_xoff``                               8     36.25 to 40.09
 =============================================== ===== ========================================
 
 South edge, M5, west to east.
@@ -72,16 +74,16 @@ South edge, M5, west to east.
 ====================== ===== ==========================================================
 pins                   count x (um)
 ====================== ===== ==========================================================
-``cell_valid``         1     230.17
-``core_clk``           1     241.50
-``core_rst_n``         1     242.27
-``cell_data``          256   246.11 to 340.00, 174 of them from 320.89 on
-``cell_port``          3     294.68 to 297.18
-``cell_err``           1     294.78
-``cell_eop``           1     294.97
-``cell_class``         3     295.84 to 296.22
-``cell_bytes``         5     296.41 to 298.24
-``cell_sop``           1     296.89
+``cell_valid``         1     236.12
+``core_clk``           1     243.71
+``core_rst_n``         1     243.90
+``cell_data``          256   251.20 to 340.00, 220 of them from 316.86 on
+``cell_port``          3     311.10 to 321.56
+``cell_bytes``         5     314.08 to 317.72
+``cell_err``           1     317.05
+``cell_eop``           1     317.15
+``cell_class``         3     319.07 to 319.74
+``cell_sop``           1     321.85
 ====================== ===== ==========================================================
 
 West edge, M4, north to south.
@@ -96,46 +98,51 @@ West edge, M4, north to south.
    * - ``apb_paddr[0]``, ``apb_paddr[1]``
      - 2
      - 239.20, 239.10
-   * - ``scan_in[48]``, ``scan_in[49]``
+   * - ``scan_in[48]``
+     - 1
+     - 238.33
+   * - ``apb_pwrite``, ``apb_pwdata[1]``
      - 2
-     - 238.43, 238.33
+     - 237.18, 237.08
    * - ``apb_clk``
      - 1
-     - 236.60
+     - 230.36
    * - ``scan_clk``
      - 1
-     - 225.66
-   * - ``scan_out``, 35 of the partitions' 48
-     - 35
-     - 166.72 to 163.45
+     - 226.24
+   * - ``apb_pwdata[26]``
+     - 1
+     - 226.04
+   * - ``scan_out``, 40 of the partitions' 48
+     - 40
+     - 166.62 to 162.88
    * - ``scan_in[0]`` to ``scan_in[47]``
      - 48
-     - 163.36 to 158.84
-   * - ``scan_out``, the other 13 of the partitions and the top's 12
-     - 25
-     - 158.75 to 156.44
-   * - ``apb_prdata``, ``apb_pwdata`` (19 bits), ``apb_paddr[15:2]``, ``apb_psel``,
-       ``apb_penable``, ``apb_pready``, ``apb_pslverr``, with ``test_mode`` (154.24) and
-       ``apb_rst_n`` (153.95) among them
-     - 71
-     - 156.35 to 145.88 (``apb_pwdata[5]`` at 140.89)
-   * - ``scan_en``
-     - 1
-     - 54.97
-   * - ``apb_pwdata`` bits 0 to 3, 6, 7, 11, 19, 22 to 24, 27 and 31, with ``apb_pwrite``
-       (45.37) among them
-     - 14
-     - 53.15 to 39.52
-   * - ``scan_in[50]`` to ``scan_in[59]``
-     - 10
-     - 1.69 to 0.83
+     - 162.78 to 158.27
+   * - ``scan_out``, the other 8 of the partitions'
+     - 8
+     - 158.17 to 157.50
+   * - ``apb_prdata``, ``apb_pwdata`` (18 bits), ``apb_paddr[15:2]``, ``apb_psel``,
+       ``apb_penable``, ``apb_pready``, ``apb_pslverr`` and the top's 12 ``scan_out``, with
+       ``test_mode`` (153.76) and ``apb_rst_n`` (153.56) among them
+     - 82
+     - 157.40 to 145.98 (``apb_pwdata[4]`` at 144.92, ``apb_pwdata[5]`` at 139.45)
+   * - ``apb_pwdata`` bits 0, 2, 3, 6, 7, 11, 19, 22 to 24, 27 and 31, with ``scan_en``
+       (54.49) among them
+     - 13
+     - 54.78 to 46.24 (``apb_pwdata[3]`` at 30.78)
+   * - ``scan_in[49]`` to ``scan_in[59]``
+     - 11
+     - 1.69 to 0.73
 
 The partition has its pins on M5 along its north and south edges, placed clear of its
 own M5 straps by ``flow/ingress_port_floorplan.tcl`` (section PINS). M4 and M6 are kept
 out of a 0.5 um strip along both edges, so that the top reaches the pins on M5 alone. The
-MAC ports and ``pfc_xoff`` are on the north edge (x 2.60 to 50.22 um, ``mac_rx_clk`` at
-10.67), and the core-side ports on the south edge (x 1.45 to 52.52 um, ``core_clk`` at
-10.38 and ``core_rst_n`` at 19.31). Its supply pins are its M6 straps.
+In run 044 the MAC ports and ``pfc_xoff`` are on the north edge (x 1.74 to 51.85 um,
+``mac_rx_clk`` at 47.92), and the core-side ports on the south edge (x 1.45 to 52.52 um,
+``core_clk`` at 13.36 and ``core_rst_n`` at 24.68). The north pins stand at least
+0.192 um (four M5 tracks) apart. At two tracks the top's route left M4 markers between
+neighbouring pins. Its supply pins are its M6 straps.
 
 Supplies
 --------
@@ -161,10 +168,10 @@ pad         16 um, feeding each M9 strap of its net under it (two per pad) at ei
             2 um apart
 =========== =================================================================================
 
-The two northern rows lie over the partition row (y 160.11 to 233.55 um), so that each
-partition has two bumps of each net over it. We count the drop from these points, so the
-chip's bumps or redistribution must feed the M9 straps at least as densely for the
-figures below to hold. Any drop above M9 is outside the block's budget.
+The two northern rows lie over the partition row (y 160.11 to 233.28 um in run 044), so
+that each partition has two bumps of each net over it. We count the drop from these
+points, so the chip's bumps or redistribution must feed the M9 straps at least as
+densely for the figures below to hold. Any drop above M9 is outside the block's budget.
 
 The 2% static drop limit of the Specification (section Power) is shared between the
 levels, because their drops add:
@@ -172,16 +179,15 @@ levels, because their drops add:
 ====================== ====== ================= ==============================================
 level                  share  drop, VDD / VSS   power it rests on
 ====================== ====== ================= ==============================================
-partition grid         0.5%   0.40% / 0.46%     16.9 mW per partition (its sign-off figure),
+partition grid         0.5%   0.40% / 0.43%     16.9 mW per partition (its sign-off figure),
                                                 with 0.8 mW per FIFO macro
-top grid and mesh      1.5%   1.34% (9.41 mV)   258.3 mW for the block on the bench's
-                              / 1.23% (8.62 mV) workload at TT (sign-off), with 16.9 mW per
+top grid and mesh      1.5%   1.02% (7.17 mV)   258.8 mW for the block on the bench's
+                              / 1.22% (8.53 mV) workload at TT (sign-off), with 16.9 mW per
                                                 partition and 3.5 mW per SRAM
 ====================== ====== ================= ==============================================
 
-Both rows are from run 040. The top's worst drop on VDD lies at (174.6, 123.4), at the
-first clock buffer below the core clock's tap ``band_2``, whose tree clocks 735
-registers, and on VSS at ``u_port_1`` (90.0, 193.0).
+Both rows are from run 044. The top's worst drop lies inside the partitions, on VDD at
+``u_port_0`` (30.0, 192.8) and on VSS at ``u_port_1`` (90.0, 192.6).
 
 Clocks
 ------
@@ -192,7 +198,7 @@ trunk of strong buffers to the band under the partitions, where four nodes carry
 partitions' core pins, and to taps along the band and the spine, below which the tree
 builder's trees reach the registers. Clock gates stand among the registers that they
 drive. Insertion is measured at SS from the pin to the flops, on the routed top with
-extracted parasitics and both levels loaded flat (run 040):
+extracted parasitics and both levels loaded flat (run 044):
 
 .. list-table::
    :header-rows: 1
@@ -203,36 +209,36 @@ extracted parasitics and both levels loaded flat (run 040):
      - period
      - insertion at SS
    * - ``core_clk``
-     - south, x 241.50 um
+     - south, x 243.71 um
      - 0.94118 ns
-     - 295 to 338 ps at the top's flops (mean 319), 289 to 303 ps at the SRAM clock pins,
-       321 to 373 ps at the partitions' flops (mean 346; 374 ps in run 041); the partitions' pins 200 to
-       236 ps
+     - 297 to 331 ps at the top's flops (mean 315), 284 to 300 ps at the SRAM clock pins,
+       312 to 376 ps at the partitions' flops (mean 343); the partitions' pins 194 to
+       233 ps
    * - ``macN_rx_clk``
      - north, over ``u_port_N``
      - 2.5597 ns
-     - 128 to 137 ps at the partitions' MAC flops
+     - 130 to 138 ps at the partitions' MAC flops, 143 to 151 ps in ``u_port_7``
    * - ``apb_clk``
-     - west, y 236.60 um
+     - west, y 230.36 um
      - 10 ns
-     - 197 to 200 ps at the top's APB flops (routed top, the project's clock check)
+     - 178 to 182 ps at the top's APB flops (routed top, the project's clock check)
    * - ``scan_clk``
-     - west, y 225.66 um
+     - west, y 226.24 um
      - 10 ns
      - ``shift`` and ``capture`` only
 
-Core-clock skew is 79 ps over the 35,402 unscheduled core flops of both levels, against
-100 ps, and MAC-clock skew is 6 ps, against 80 ps. The top's flops and the SRAM clock pins
-come at most 338 ps after the pin, against the Specification's 350 ps.
+Core-clock skew is 80 ps over the 35,410 unscheduled core flops of both levels, against
+100 ps, and MAC-clock skew is 8 ps, against 80 ps. The top's flops and the SRAM clock pins
+come at most 331 ps after the pin, against the Specification's 350 ps.
 
-The partition's timing views (run 040) give its own insertion from its clock pins to its
+The partition's timing views (run 044) give its own insertion from its clock pins to its
 flops. At 40 ps of input slew, for the rising edge, minimum and maximum:
 
 ================ ============= ============= =============
 partition pin    SS            TT            FF
 ================ ============= ============= =============
-``core_clk``     100 / 133 ps  78 / 103 ps   66 / 88 ps
-``mac_rx_clk``   77 / 89 ps    59 / 71 ps    49 / 62 ps
+``core_clk``     101 / 138 ps  80 / 108 ps   68 / 93 ps
+``mac_rx_clk``   79 / 92 ps    61 / 72 ps    51 / 62 ps
 ================ ============= ============= =============
 
 The port budgets of the Specification (section Clocks) count from the mean arrival of
@@ -240,30 +246,31 @@ each clock at the block's registers, not from its pin. The block was timed with 
 ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. The delivered
 constraints of each corner write each port delay from the reference register whose
 clock arrival stands nearest that corner's mean; the files ``*.arrivals.txt`` of the
-hand-off name the register of each clock, mode and corner. On the routed top of
-release 1.0.1, with the sign-off's extraction, the means from the clock pin are:
+hand-off name the register of each clock, mode and corner. On the routed top of run
+044, with the sign-off's extraction, the means from the clock pin are:
 
 =============== =========== ======= ======= =======
 clock           mode        SS      TT      FF
 =============== =========== ======= ======= =======
-``core_clk``    ``func``    293 ps  233 ps  201 ps
-``apb_clk``     ``func``    184 ps  141 ps  119 ps
-``scan_clk``    test modes  572 ps  455 ps  394 ps
+``core_clk``    ``func``    291 ps  232 ps  201 ps
+``apb_clk``     ``func``    168 ps  129 ps  109 ps
+``scan_clk``    test modes  569 ps  455 ps  395 ps
 =============== =========== ======= ======= =======
 
 The MAC ports of the top count from their MAC clock's pin, since the top has no register
-on a MAC clock. The partition's ports count from its own registers: 128, 98 and 82 ps
-after its ``core_clk`` pin at SS, TT and FF, and 84, 64 and 53 ps after ``mac_rx_clk``.
+on a MAC clock. The partition's ports count from its own registers: 131, 100 and 83 ps
+after its ``core_clk`` pin at SS, TT and FF, and 86, 66 and 56 ps after ``mac_rx_clk``
+(run 044).
 
 A timer reads a port delay given against a reference register at that register's clock
 arrival. For the setup check of an output the sign-off counts from the register's late
 arrival, and the hand-off's load test from its early arrival with the credit for the
-clock path that the two registers share, which is up to 34 ps tighter where an output
-is the worst path (run 042; ``flow/handoff_differences.txt``).
+clock path that the two registers share, which is up to 12 ps tighter where an output
+is the worst path (run 044; ``flow/handoff_differences.txt``).
 
 The only scheduled offsets are at the 16 SRAM clock pins, 40 ps before the mean of the
-unscheduled core flops, for the read data (Clock schedule). In run 040 they landed 36 to
-50 ps early. No offset reaches the block's pins.
+unscheduled core flops, for the read data (Clock schedule). In run 044 they landed 36 to
+52 ps early. No offset reaches the block's pins.
 
 Resets
 ------
@@ -317,14 +324,14 @@ Scan
 The block has full scan with muxed-D flops (``SDFH``) on 60 chains, stitched by location
 in the layout, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``. In shift ``test_mode``
 and ``scan_en`` are high and every flop is clocked by ``scan_clk``. ``scan_en`` drives all
-37,991 scan flops and the test enable of every clock gate. The SRAM and FIFO macros are
-not on the chains. Chain lengths in the routed netlists of run 040 (the same as in run 030):
+38,007 scan flops and the test enable of every clock gate. The SRAM and FIFO macros are
+not on the chains. Chain lengths in the routed netlists of run 044:
 
 =================== ============================== =============== ==========================
 chains              flops of                       clock in func   flops per chain
 =================== ============================== =============== ==========================
-6N (N = 0 to 7)     ``u_port_N``, MAC side         ``macN_rx_clk`` 312
-6N+1 to 6N+5        ``u_port_N``, core side        ``core_clk``    654, 654, 654, 654, 650
+6N (N = 0 to 7)     ``u_port_N``, MAC side         ``macN_rx_clk`` 313
+6N+1 to 6N+5        ``u_port_N``, core side        ``core_clk``    654, 654, 654, 654, 651
 48 to 58            the top, core side             ``core_clk``    844 (48 to 57), 834 (58)
 59                  the top, APB side              ``apb_clk``     93
 =================== ============================== =============== ==========================
@@ -338,7 +345,7 @@ The capture cycle (``test_mode`` high, ``scan_en`` low, every clock mux passing
 mode's period, uncertainties and tester shares. It excludes no path: the Gray pointers,
 the FIFO's reset handshake, the MAC reset past its synchronizer and the bridge's
 handshake and held data are timed from one ``scan_clk`` edge to the next, and all meet
-hold at FF (figures in the README, run 043). Pattern generation therefore need not mask
+hold at FF (figures in the README, run 044). Pattern generation therefore need not mask
 any flop for timing; a capture may launch and capture across the former clock domains
 in the same pulse.
 
@@ -356,17 +363,20 @@ after the arrival at ``core_clk``.
   test clock from that trunk's tap, so the two paths share everything but the last tap
   to each pin.
 
-On the routed top of run 040 the MAC pin comes 29 to 34 ps after the core pin at SS and
-18 to 23 ps after it at FF, within the budget at both corners, since both pins take the
+On the routed top of run 044 the MAC pin comes 27 to 36 ps after the core pin at SS and
+16 to 24 ps after it at FF, within the budget at both corners, since both pins take the
 same trunk up to the band. The tester's reference is the mean arrival of ``scan_clk`` at
 all registers, which the core flops set, so the partition's MAC inputs count from its
 core pin in shift. In ``test_mode`` each MAC reset pin reaches the MAC-side flops past its
 synchronizer. The partition's functional timing view has no arc for that path, and its
 shift and capture views have (see Hand-off views). A delay cell at each partition's
-reset pin keeps that path's hold, and ``u_port_0`` and ``u_port_1``, whose MAC pins take
-``scan_clk`` latest, have two: the second was added on the finished layout (run 042),
-where the top timed with the partition's shift view missed hold at those two pins by
-11 ps at FF, counted from the tester's reference at the top's own registers.
+reset pin keeps that path's hold, and ``u_port_0``, ``u_port_1``, ``u_port_2``,
+``u_port_3`` and ``u_port_7`` have two. The second was added on the finished layout
+(run 044), where the top timed with the partition's shift view missed hold by 11 and
+14 ps at FF at ``u_port_0`` and ``u_port_1``, whose MAC pins take ``scan_clk`` latest,
+and kept less than the stage's 8 ps margin at the other three, counted from the
+tester's reference at the top's own registers. With the second cells the eight pins
+meet hold in shift at FF by 10.3 to 35.7 ps.
 
 PFC status
 ----------
@@ -407,6 +417,15 @@ from:
 * constraints of each level for ``func``, ``shift`` and ``capture`` at SS, TT and FF
   (``LEVEL.MODE.CORNER.sdc``) that stand alone, every number and reference pin written
   out, with the arrival files above
+* flat constraints of the top for each mode and corner
+  (``ingress_buffer.MODE.CORNER.flat.sdc``), read after the top's constraints of the
+  same mode and corner when both netlists are linked flat. They hold what the
+  partition's own constraints add there: the doubled derate of the FIFO macro and, in
+  ``func``, the bounds of the 120 crossings inside the eight partitions (one core
+  period, clock latency left out, no hold check, into the first stage of each Gray
+  pointer, up, parked and core-up synchronizer). Without them the timer takes those
+  crossings as paths between unrelated clocks; declaring the clocks asynchronous
+  instead would drop the bound that keeps each Gray pointer's bits in order.
 
 Which view serves which analysis at the chip level:
 
@@ -423,7 +442,9 @@ capture cycle                           ``ingress_buffer_capture_*.lib`` (setup 
                                         hold at FF),
                                         ``ingress_buffer.capture.CORNER.sdc``
 the block as a netlist (flat)           both netlists, both SPEFs (the partition's under
-                                        each ``u_port_N``), the mode's top constraints
+                                        each ``u_port_N``),
+                                        ``ingress_buffer.MODE.CORNER.sdc`` and then
+                                        ``ingress_buffer.MODE.CORNER.flat.sdc``
 a partition alone, or the top with      ``ingress_port_MODE_CORNER.lib`` of the mode
 partitions as macros                    being timed, and ``ingress_port.lef``
 placement, routing, DRC, LVS            ``ingress_buffer.lef``, ``ingress_buffer.gds``,
@@ -441,7 +462,16 @@ the top with the partition's delivered views of the same mode and corner, in a f
 session of the layout tool for every mode at SS, TT and FF, 18 sessions in all, and
 puts each worst setup and hold beside the sign-off's figure of the same level, mode
 and corner (``load_test_table.rst`` in the hand-off). A difference of more than 2 ps
-fails the hand-off unless ``flow/handoff_differences.txt`` gives its cause.
+fails the hand-off unless ``flow/handoff_differences.txt`` gives its cause, naming the
+start or end of the worst path. In ``shift`` and ``capture`` the load test reads the
+partition's view of the mode, whose MAC reset arc past the synchronizer the sign-off's
+functional view lacks, so its worst top setup path there is ``mac2_rx_rst_n`` into
+``u_port_2`` (+5,770 ps at SS against the sign-off's +6,022 ps, run 044). Six more
+sessions link both delivered netlists flat, with both SPEFs, the top's constraints and
+then the flat ones, for every mode at SS and FF, and list each endpoint of a path
+between two clocks with what bounds it. In ``func`` each such endpoint must be bounded
+by a maximum delay and have no hold check, and the partition copies must hold 120 of
+them, or the hand-off fails.
 
 Estimates
 ---------
@@ -455,7 +485,7 @@ These figures rest on them and are estimates:
   path and the hold at 2,208 SRAM inputs among them
 * the SRAM clock offsets of the Clock schedule, which are set for the read data's clock
   to output at SS
-* the power of the block (258.3 mW) and of each partition (16.9 mW), which count 3.5 mW
+* the power of the block (258.8 mW) and of each partition (16.9 mW), which count 3.5 mW
   per SRAM and 0.8 mW per FIFO macro
 * the static drop of both levels, which rests on those powers
 

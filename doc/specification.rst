@@ -260,14 +260,14 @@ to the spine taps, and the partition tree takes about half of the latency.
 
 The aim is a means, and the limits above are the requirement. As built, the trunk runs
 from the clock mux at the south edge 140 um north to the band under the partitions and
-reaches their core pins about 200 to 236 ps after the clock pin at SS, through the mux's
+reaches their core pins about 194 to 233 ps after the clock pin at SS, through the mux's
 gates, three buffer levels of 30 to 38 ps each and up to 340 um of wire, and the
-partition's own tree adds 100 to 133 ps. The partitions' flops therefore come at 321 to
-373 ps. The top's taps are padded toward the latest partition, but no further than
+partition's own tree adds 101 to 138 ps. The partitions' flops therefore come at 312 to
+376 ps. The top's taps are padded toward the latest partition, but no further than
 318 ps on placement estimates, and the spine's taps 22 ps less, for the wire that
 routing adds along the spine. Clock gates stand among the registers that they drive.
-On the routed top the top's flops come at 295 to 338 ps and the skew over both levels
-is 79 ps (run 040).
+On the routed top the top's flops come at 297 to 331 ps and the skew over the 35,410
+unscheduled flops of both levels is 80 ps (run 044).
 
 Scheduled offsets are limited to the SRAM clock pins and the group registers next to
 them. At the top they are early only, from -30 to -150 ps. A late macro clock would break
@@ -556,20 +556,20 @@ write staging               2 entries per port
 =========================== =================================================================
 
 Flops and cells. The plan put the block at about 178,000 placed cells. At ``CLASSES`` = 5,
-the accepted setting nearest that figure, the block has about 195,000 placed cells and
-about 210,000 once the clock trees, hold repair and the timing repair on the routed
+the accepted setting nearest that figure, the block has about 193,000 placed cells and
+about 206,000 once the clock trees, hold repair and the timing repair on the routed
 layout have added their buffers. A cell is counted here as a standard-cell instance in the
 layout's DEF, without fill and tap cells (the layouts hold no decap cells) and without
 macros, and each partition counts once per copy. Placed counts are after detailed
-placement and routed counts from the finished layouts, both of run 040 of the run
+placement and routed counts from the finished layouts, both of run 044 of the run
 records.
 
 ======================== ========= ========= ======== ==============================================
 level                    placed    routed    flops    standard-cell area, routed
 ======================== ========= ========= ======== ==============================================
-``ingress_port``         15,070    16,070    3,578    2,295 um2, plus 306 um2 of FIFO macros
-``ingress_buffer`` own   74,567    81,650    9,367    10,248 um2, plus 22,470 um2 of buffer macros
-block, 8 partitions      195,127   210,210   37,991   28,608 um2, plus 24,922 um2 of macros
+``ingress_port``         14,955    16,115    3,580    2,299 um2, plus 306 um2 of FIFO macros
+``ingress_buffer`` own   73,186    77,081    9,367    10,671 um2, plus 22,470 um2 of buffer macros
+block, 8 partitions      192,826   206,001   38,007   29,061 um2, plus 24,922 um2 of macros
 ======================== ========= ========= ======== ==============================================
 
 The top's largest own items are the metadata array (4,096 flops), the lane and group write
