@@ -171,5 +171,5 @@ Not run again
 -------------
 
 The two M1 loops at leaf clock nets that run 040 recorded were not looked for on this
-layout. The top's sign-off ran with ``--record``, not ``--release``, and not from a
-clean clone.
+layout. Both sign-offs ran with ``--record`` in the working tree; run 045 repeated
+them with ``--release`` from a clean clone of the commit that holds this record.

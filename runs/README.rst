@@ -64,4 +64,6 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 043  ingress_buffer sign-off       5        +52.6     0        +8.6     n/a      0     n/a       SIGNOFF PASS, release 1.0.1; hand-off by mode
 044  ingress_port   sign-off       5        +37.9     0        +7.8     0        0     2,299     SIGNOFF PASS: MAC reset and carve mended
 044  ingress_buffer sign-off       5        +63.6     0        +1.7     n/a      0     n/a       SIGNOFF PASS; flat hand-off constraints
+045  ingress_port   sign-off       5        +37.9     0        +7.8     0        0     2,299     SIGNOFF PASS, release 1.0.2
+045  ingress_buffer sign-off       5        +63.6     0        +1.7     n/a      0     n/a       SIGNOFF PASS, release 1.0.2; flat hand-off
 ==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================

@@ -16,21 +16,20 @@ The picture is the routed top of run 044 without its wires, drawn by
 
 ## Targets and results
 
-The layout of run 044 is the current one. Both levels were laid out again from the
-RTL of commit `2ba1be2`, which mends two faults (a MAC reset lost the word sampled
-just before it, and a carve change of an idle class applied its first write alone),
-and signed off from commit `2d24f36`: **SIGNOFF PASS** at the partition (28 passed)
-and at the top (30 passed), with `--record`. The own checks on the routed layouts
-and `make handoff` ran with the files of commit `ae301a4`, which adds the flat
-hand-off constraints and changes nothing that the layout or the sign-off reads. The
-commits after it add documents, the run's records and the bench item `carve_wrap`,
-whose bench, coverage and mutant figures come from runs of those three checks at
-both levels on the same layout. Release 1.0.1 (commit
+Release 1.0.2 is commit `5ed351b`, whose clean checkout run 045 signed off with
+`--release` (**SIGNOFF PASS** at the partition, 29 passed, and at the top, 31
+passed, lock and record included), checked with every own check and handed off;
+the commits after it add the run's record and the README. Its layout is run 044's:
+both levels were laid out again from the RTL of commit `2ba1be2`, which mends two
+faults (a MAC reset lost the word sampled just before it, and a carve change of an
+idle class applied its first write alone), and first signed off with `--record`
+from commit `2d24f36`. Release 1.0.2 also delivers flat constraints of the top by
+mode and corner and adds the bench item `carve_wrap`. Release 1.0.1 (commit
 `bc2369f`, run 043) and release 1.0 (commit `f1d1fb4`) stay buildable from their
-commits. Figures come from run 044 unless another run is named (the run table is
-`runs/README.rst`). Figures that involve the SRAM or FIFO macros rest on their
-typical-only views and are estimates: power, IR drop and the timing of paths into
-and out of the macros.
+commits. Figures come from run 044 unless another run is named, and run 045
+repeated them on the same layout (the run table is `runs/README.rst`). Figures
+that involve the SRAM or FIFO macros rest on their typical-only views and are
+estimates: power, IR drop and the timing of paths into and out of the macros.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -65,8 +64,8 @@ and out of the macros.
 | global route with the partition's south outputs 30 ps later | under 1% over capacity, no violation | 734 of 354,482 gcells over capacity (0.21%), no violation | 044, `make top-sensitivity` |
 | power, top, bench workload at TT (sign-off) | no limit | 258.8 mW (estimate) | 044 |
 | DRC, LVS, equivalence, both levels | no error | pass | 044 |
-| mutants, top / partition | bars of the limits | 30 of 30 and 16 of 20 / 29 of 30 and 19 of 20 | 044, with `carve_wrap` |
-| line and branch coverage, both levels | at least 90% | 99.2% / 98.2% at the partition, 99.0% / 97.9% at the top | 044, with `carve_wrap` |
+| mutants, top / partition | bars of the limits | 30 of 30 and 16 of 20 / 29 of 30 and 19 of 20 | 045 |
+| line and branch coverage, both levels | at least 90% | 99.2% / 98.2% at the partition, 99.0% / 97.9% at the top | 045 |
 
 ## What is closed and what is open
 
@@ -83,7 +82,7 @@ Closed:
   wrote as a pair (bench items `reset_mac_words` and `carve_pair`, which fail on the
   RTL before commit `2ba1be2`), and `carve_wrap` moves every carve of `u_port_0`;
 - both levels from RTL to GDS and views: **SIGNOFF PASS** at the partition and at
-  the top (run 044), in the modes `func`, `shift` and `capture`, with the locked die
+  the top with `--release` (run 045, on run 044's layout), in the modes `func`, `shift` and `capture`, with the locked die
   outlines, and every own check on the routed layouts (clock insertion, skew and
   offsets across the hierarchy, flat timing in all three modes with the partitions'
   crossing bounds and the FIFO macro derate, hold-buffer area, SLVT share, scan
@@ -97,7 +96,7 @@ Closed:
 - `make handoff`: views of both levels by mode and corner, flat constraints of the
   top by mode and corner, a manifest that says which view serves which analysis, and
   a load test of every level, mode and corner from the delivered files against the
-  sign-off, with a flat load of both netlists in every mode (run 044).
+  sign-off, with a flat load of both netlists in every mode (runs 044 and 045).
 
 Open: nothing in `signoff/pending`. Noted in the records:
 
