@@ -82,8 +82,8 @@ Closed:
   wrote as a pair (bench items `reset_mac_words` and `carve_pair`, which fail on the
   RTL before commit `2ba1be2`), and `carve_wrap` moves every carve of `u_port_0`;
 - both levels from RTL to GDS and views: **SIGNOFF PASS** at the partition and at
-  the top with `--release` (run 045, on run 044's layout), in the modes `func`, `shift` and `capture`, with the locked die
-  outlines, and every own check on the routed layouts (clock insertion, skew and
+  the top with `--release` (run 045, on run 044's layout), in the modes `func`,
+  `shift` and `capture`, with the locked die outlines, and every own check on the routed layouts (clock insertion, skew and
   offsets across the hierarchy, flat timing in all three modes with the partitions'
   crossing bounds and the FIFO macro derate, hold-buffer area, SLVT share, scan
   shift through every chain, the four-state reset, the floorplan rules);
