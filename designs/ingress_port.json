@@ -78,7 +78,7 @@
       "+test=reset_apb",
       "+test=defaults",
       "+test=classify",
-      "+test=carve,carve_pair,carve_wrap",
+      "+test=carve,carve_pair,carve_wrap,carve_next",
       "+test=pfc",
       "+test=calendar",
       "+test=banks",

@@ -115,11 +115,15 @@ covering runs named
      - high
      - ``BASE`` and ``LIMIT`` are staged and take effect together once the class holds no
        cell and has no open packet. A ``BASE`` write only stages, and the ``LIMIT`` write
-       completes the pair and sets the pending bit. New packets of the class are tail
-       drops meanwhile, and ``CLASS_STATUS`` shows the pending bit.
+       completes the pair and sets the pending bit; the pair takes effect as that write
+       completed it, and a ``BASE`` written while it is pending belongs to the next pair.
+       New packets of the class are tail drops meanwhile, and ``CLASS_STATUS`` shows the
+       pending bit.
      - ``+test=carve``, ``+test=carve_pair`` (a class moved by the two writes with traffic
        between them), ``+test=carve_wrap`` (a wrap at a limit below 128, a class enabled
-       beside another's unread cells)
+       beside another's unread cells), ``+test=carve_next`` (the next pair's ``BASE``
+       written while a pair is pending, beside another port's unread cells); the
+       reference model's ``test_carve``
    * - S3
      - A 48-bit octet count at 0xFFFF_FFF0 is read low word first, and a 64-byte packet
        is counted before the high word is read. The high word then reads 1, and the pair

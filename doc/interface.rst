@@ -341,8 +341,11 @@ Carve changes. A write to ``BASE[c]`` only stages the base and leaves the pendin
 as it is. A write to ``LIMIT[c]`` stages the limit and the enable, completes the staged
 pair and sets the pending bit. The staged base, limit and enable take effect together,
 and the pending bit clears, in the first cycle in which the class holds no cell and has
-no open packet. The head and tail then restart at the new base. While the bit is set,
-packets of the class are tail drops. A read returns the staged value.
+no open packet. The change that takes effect is the pair as the ``LIMIT`` write
+completed it: a ``BASE`` write while the bit is set stages the base of the next pair,
+and the next ``LIMIT`` write completes that pair. The head and tail then restart at the
+new base. While the bit is set, packets of the class are tail drops. A read returns the
+value written last.
 
 Octet counters. Read ``OCTETS_LO[c]`` first: that read also copies bits 47:32 of the
 same count into ``OCTETS_HI[c]``, so the pair is one snapshot.

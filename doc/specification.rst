@@ -193,8 +193,9 @@ for this reason.
 
 Carve changes. A new carve is staged and takes effect once the class holds no cell and
 has no open packet (design review, S2). Software writes ``BASE``, then ``LIMIT``, and
-polls the pending bit of ``CLASS_STATUS``, which the ``LIMIT`` write sets. Packets of the
-class are tail drops meanwhile, so a class that must not lose traffic is first mapped
+polls the pending bit of ``CLASS_STATUS``, which the ``LIMIT`` write sets. The pair
+takes effect as that ``LIMIT`` write completed it; a ``BASE`` written while the bit is
+set belongs to the next pair. Packets of the class are tail drops meanwhile, so a class that must not lose traffic is first mapped
 elsewhere. Regions of different classes must not overlap, and the hardware does not
 check it.
 

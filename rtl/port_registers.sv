@@ -212,6 +212,8 @@ module port_registers
   end
 
   // CLASS CONFIGURATION
+  logic [CLASSES-1:0][10:0] written_base;
+
   for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_class
     localparam logic       RESET_ENABLE = class_index < 4;
     localparam logic [1:0] RESET_SLOT   = 2'(class_index);
@@ -220,6 +222,7 @@ module port_registers
     logic        write_class;
     logic        write_carve;
     logic [10:0] base_value;
+    logic [10:0] pair_base_value;
     logic [10:0] limit_value;
     logic [10:0] span_value;
     logic        enable_value;
@@ -227,8 +230,9 @@ module port_registers
     logic [10:0] xoff_value;
     logic [10:0] xon_value;
 
-    // A BASE write only stages; a LIMIT write completes the staged pair and sets
-    // the pending bit, so that the pair takes effect as software wrote it.
+    // A BASE write only stages the base of the next pair; a LIMIT write completes
+    // the pair with the base written last and sets the pending bit. The pair takes
+    // effect as that LIMIT write completed it, whatever BASE is written meanwhile.
     assign write_class = write_now & access_config & access_select[class_index];
     assign write_carve = write_class & (access_field == FIELD_LIMIT);
 
@@ -240,27 +244,26 @@ module port_registers
       .gated_clk (class_clk)
     );
 
-    // The span (limit less base) is kept beside the staged carve so that a
+    // The span (limit less base) is kept beside the completed pair so that a
     // change takes effect without a subtraction in that cycle.
     always_ff @(posedge class_clk) begin
       if (!rst_n) begin
-        base_value     <= RESET_ENABLE ? {port_index, RESET_SLOT, 6'd0} : 11'd0;
-        limit_value    <= RESET_ENABLE ? {port_index, RESET_SLOT, 6'd63} : 11'd0;
-        span_value     <= RESET_ENABLE ? 11'd63 : 11'd0;
-        enable_value   <= RESET_ENABLE;
-        headroom_value <= 11'd48;
-        xoff_value     <= 11'h7FF;
-        xon_value      <= 11'd0;
+        base_value      <= RESET_ENABLE ? {port_index, RESET_SLOT, 6'd0} : 11'd0;
+        pair_base_value <= RESET_ENABLE ? {port_index, RESET_SLOT, 6'd0} : 11'd0;
+        limit_value     <= RESET_ENABLE ? {port_index, RESET_SLOT, 6'd63} : 11'd0;
+        span_value      <= RESET_ENABLE ? 11'd63 : 11'd0;
+        enable_value    <= RESET_ENABLE;
+        headroom_value  <= 11'd48;
+        xoff_value      <= 11'h7FF;
+        xon_value       <= 11'd0;
       end else begin
         case (access_field)
-          FIELD_BASE: begin
-            base_value <= access_data[10:0];
-            span_value <= limit_value - access_data[10:0];
-          end
+          FIELD_BASE:     base_value <= access_data[10:0];
           FIELD_LIMIT: begin
-            limit_value  <= access_data[10:0];
-            enable_value <= access_data[16];
-            span_value   <= access_data[10:0] - base_value;
+            pair_base_value <= base_value;
+            limit_value     <= access_data[10:0];
+            enable_value    <= access_data[16];
+            span_value      <= access_data[10:0] - base_value;
           end
           FIELD_HEADROOM: headroom_value <= access_data[10:0];
           FIELD_XOFF:     xoff_value <= access_data[10:0];
@@ -270,7 +273,8 @@ module port_registers
       end
     end
 
-    assign staged_base[class_index]   = base_value;
+    assign written_base[class_index]  = base_value;
+    assign staged_base[class_index]   = pair_base_value;
     assign staged_limit[class_index]  = limit_value;
     assign staged_span[class_index]   = span_value;
     assign staged_enable[class_index] = enable_value;
@@ -326,7 +330,7 @@ module port_registers
     for (int index = 0; index < CLASSES; index++) begin
       if (access_select[index]) begin
         case (access_field)
-          FIELD_BASE:     class_value = {21'd0, staged_base[index]};
+          FIELD_BASE:     class_value = {21'd0, written_base[index]};
           FIELD_LIMIT:    class_value = {15'd0, staged_enable[index], 5'd0, staged_limit[index]};
           FIELD_HEADROOM: class_value = {21'd0, headroom[index]};
           FIELD_XOFF:     class_value = {21'd0, xoff_level[index]};

@@ -443,6 +443,7 @@ module ingress_tb;
   int          region_limit [PORTS][MAX_CLASSES];
   bit          region_enable [PORTS][MAX_CLASSES];
   int          staged_base [PORTS][MAX_CLASSES];     // carve as the registers read
+  int          pair_base [PORTS][MAX_CLASSES];       // base of the pair that LIMIT completed
   int          staged_limit [PORTS][MAX_CLASSES];
   bit          staged_enable [PORTS][MAX_CLASSES];
   bit          carve_pending [PORTS][MAX_CLASSES];
@@ -469,6 +470,7 @@ module ingress_tb;
         region_limit[n][c] = (c < 4) ? 256 * n + 64 * c + 63 : 0;
         staged_enable[n][c] = region_enable[n][c];
         staged_base[n][c] = region_base[n][c];
+        pair_base[n][c] = region_base[n][c];
         staged_limit[n][c] = region_limit[n][c];
         carve_pending[n][c] = 1'b0;
         headroom[n][c] = 48;
@@ -553,10 +555,11 @@ module ingress_tb;
   endtask
 
   // CARVE CHANGES
-  // A BASE write only stages. A LIMIT write completes the staged pair, which takes
-  // effect at once on an empty class and otherwise once the class has drained.
+  // A BASE write only stages. A LIMIT write completes the pair with the base written
+  // last, which takes effect at once on an empty class and otherwise once the class has
+  // drained; a BASE written meanwhile belongs to the next pair.
   function automatic void apply_carve(int port, int c);
-    region_base[port][c] = staged_base[port][c];
+    region_base[port][c] = pair_base[port][c];
     region_limit[port][c] = staged_limit[port][c];
     region_enable[port][c] = staged_enable[port][c];
     carve_pending[port][c] = 1'b0;
@@ -568,6 +571,7 @@ module ingress_tb;
   endtask
 
   task automatic set_limit(int port, int c, int limit, bit enable);
+    pair_base[port][c] = staged_base[port][c];
     staged_limit[port][c] = limit;
     staged_enable[port][c] = enable;
     if (occupancy[port][c] != 0)
@@ -795,6 +799,7 @@ module ingress_tb;
       "carve":           test_carve();
       "carve_pair":      test_carve_pair();
       "carve_wrap":      test_carve_wrap();
+      "carve_next":      test_carve_next();
       "pfc":             test_pfc();
       "calendar":        test_calendar();
       "banks":           test_banks();

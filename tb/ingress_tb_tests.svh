@@ -1722,3 +1722,65 @@
     reg_check(class_reg(6, 0, PKTS), 32'd64, "PKTS port 6 class 0");
     reg_check(REG_CELLS_OUT, 32'(sb.cells_seen), "CELLS_OUT");
   endtask
+
+  // CARVE NEXT
+  // Port 0 completes a pair for class 0 while the class holds cells and writes the BASE
+  // of the next pair before the first has taken effect. Port 1 holds 64 unread cells of
+  // class 0 right after port 0's share. The pair that takes effect is the one the LIMIT
+  // write completed; the next pair takes effect after its own LIMIT write.
+  task automatic test_carve_next();
+    int map [8];
+
+    watchdog_ns = 10000.0;
+    map = '{0, 1, 2, 3, 4, 5, 6, 7};
+    set_pcp_map(0, map);
+    set_pcp_map(1, map);
+    set_region(0, 3, 208, 215, 1'b1);
+    set_region(0, 2, 200, 207, 1'b1);
+    set_region(0, 1, 128, 191, 1'b1);
+    for (int c = 0; c < 4; c++) begin
+      set_headroom(0, c, 2);
+      set_headroom(1, c, 2);
+    end
+
+    // Port 1's class 0 holds 64 cells, port 0's class 0 holds 4
+    set_pause(8'hFF);
+    fill_class(1, 0, 32);
+    fill_class(0, 0, 2);
+    settle_paused();
+    check_class_status(1, 0, 64, 1'b0, 1'b0, "port 1 class 0 full");
+    check_class_status(0, 0, 4, 1'b0, 1'b0, "port 0 class 0 with two frames");
+
+    // The pair (64, 127) is pending; BASE then stages 248 for the next pair
+    set_region(0, 0, 64, 127, 1'b1);
+    check_class_status(0, 0, 4, 1'b0, 1'b1, "class 0 with its pair pending");
+    set_base(0, 0, 248);
+    reg_check(class_reg(0, 0, BASE), 32'd248, "BASE of class 0 after the next pair's BASE");
+    reg_check(class_reg(0, 0, LIMIT), 32'h1_0000 | 32'd127, "LIMIT of class 0 of the pending pair");
+
+    // Port 0 drains and takes (64, 127); ten cells of it then pass through cells 64-73
+    unpause_and_drain(0);
+    check_class_status(0, 0, 0, 1'b0, 1'b0, "class 0 after the pending pair took effect");
+    fill_class(0, 0, 5);
+    wait_drained();
+
+    // LIMIT completes the next pair (248, 255), which takes effect on the empty class
+    set_pause(8'hFF);
+    set_limit(0, 0, 255, 1'b1);
+    check_class_status(0, 0, 0, 1'b0, 1'b0, "class 0 after the next pair's LIMIT");
+    fill_class(0, 0, 3);
+    settle_paused();
+    check_class_status(0, 0, 6, 1'b0, 1'b0, "class 0 in cells 248-255");
+    check_class_status(1, 0, 64, 1'b0, 1'b0, "port 1 class 0 still full");
+    set_pause(8'h00);
+    wait_drained();
+
+    sb.final_check();
+    for (int n = 0; n < 2; n++) begin
+      check_class_counters(n, 0);
+      reg_check(class_reg(n, 0, CLASS_STATUS), 32'd0, $sformatf("CLASS_STATUS port %0d class 0", n));
+    end
+    reg_check(class_reg(0, 0, PKTS), 32'd10, "PKTS port 0 class 0");
+    reg_check(class_reg(1, 0, PKTS), 32'd32, "PKTS port 1 class 0");
+    reg_check(REG_CELLS_OUT, 32'(sb.cells_seen), "CELLS_OUT");
+  endtask

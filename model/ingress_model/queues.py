@@ -37,6 +37,7 @@ class ClassQueue:
         self.limit = limit
         self.enabled = enabled
         self.staged_base = base
+        self.pair_base = base
         self.staged_limit = limit
         self.staged_enabled = enabled
         self.pending = False
@@ -88,10 +89,12 @@ class ClassQueue:
 
     # CARVE CHANGES
     def stage_base(self, base):
+        # The base of the next pair; a pair that is pending keeps its own base.
         self.staged_base = base
 
     def stage_limit(self, limit, enabled):
-        # Only LIMIT raises pending, because BASE is written first and the pair must apply as written.
+        # Only LIMIT completes a pair and raises pending; the pair applies as written.
+        self.pair_base = self.staged_base
         self.staged_limit = limit
         self.staged_enabled = enabled
         self.pending = True
@@ -99,7 +102,7 @@ class ClassQueue:
     def apply_staged(self):
         if not self.pending or self.occupancy or self.open_packet:
             return False
-        self.base = self.staged_base
+        self.base = self.pair_base
         self.limit = self.staged_limit
         self.enabled = self.staged_enabled
         self.head = self.base

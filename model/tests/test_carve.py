@@ -6,6 +6,7 @@ from ingress_model.registers import RegisterFile, TopRegisters
 
 BASE_0 = 0x1100
 LIMIT_0 = 0x1104
+HEADROOM_0 = 0x1108
 STATUS_0 = 0x1114
 PENDING = 1 << 17
 ENABLE = 1 << 16
@@ -78,3 +79,36 @@ def test_base_after_limit_waits_for_the_next_limit(port_zero):
     assert (queue.base, queue.limit, queue.head, queue.tail) == (16, 63, 16, 16)
     assert addresses(port.packet(ethernet(64, pcp=0))) == [16, 17]
 
+
+
+def test_base_while_pending_belongs_to_the_next_pair(port_zero):
+    port, registers = port_zero
+    queue = port.queues[0]
+
+    # The class holds cells, so the pair (64, 127) is pending
+    assert not registers.write(HEADROOM_0, 2)
+    assert addresses(port.packet(ethernet(64, pcp=0))) == [0, 1]
+    assert not registers.write(BASE_0, 64)
+    assert not registers.write(LIMIT_0, ENABLE | 127)
+    port.tick()
+    assert registers.read(STATUS_0) == (PENDING | 2, False)
+
+    # BASE of the next pair, written while the first is pending
+    assert not registers.write(BASE_0, 248)
+    port.tick()
+    assert registers.read(BASE_0) == (248, False)
+    assert registers.read(LIMIT_0) == (ENABLE | 127, False)
+
+    # The pending pair takes effect as its LIMIT write completed it
+    drain(port, 0)
+    port.tick()
+    assert registers.read(STATUS_0) == (0, False)
+    assert (queue.base, queue.limit, queue.head, queue.tail) == (64, 127, 64, 64)
+    assert addresses(port.packet(ethernet(64, pcp=0))) == [64, 65]
+    drain(port, 0)
+
+    # The next LIMIT completes (248, 255)
+    assert not registers.write(LIMIT_0, ENABLE | 255)
+    port.tick()
+    assert (queue.base, queue.limit, queue.head, queue.tail) == (248, 255, 248, 248)
+    assert addresses(port.packet(ethernet(64, pcp=0))) == [248, 249]
