@@ -1739,6 +1739,7 @@
     set_region(0, 2, 200, 207, 1'b1);
     set_region(0, 1, 128, 191, 1'b1);
     for (int c = 0; c < 4; c++) begin
+      check_class_defaults(0, c, 1'b0);
       set_headroom(0, c, 2);
       set_headroom(1, c, 2);
     end
