@@ -5,10 +5,8 @@ set shift_sdc constraints/ingress_port.shift.sdc
 
 # FLOORPLAN
 # The die is as wide as the partition's slot in the top's row of eight (54 um),
-# and its height follows from the synthesized area. At 0.54 the 2,146.5 um2 of
-# the RTL with the carve pair's own base needed 273 rows (3,980 um2), over the
-# specification's outline of 3,966 um2; at 0.545 it takes 271 rows (73.17 um).
-set core_utilization 0.545
+# and its height follows from the synthesized area.
+set core_utilization 0.54
 set die_width 54.0
 set min_routing_layer M2
 set max_routing_layer M6

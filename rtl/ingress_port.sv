@@ -271,7 +271,6 @@ module ingress_port
   // CLASS QUEUES
   logic [CLASSES-1:0][10:0] staged_base;
   logic [CLASSES-1:0][10:0] staged_limit;
-  logic [CLASSES-1:0][10:0] staged_span;
   logic [CLASSES-1:0]       staged_enable;
   logic [CLASSES-1:0][10:0] headroom;
   logic [CLASSES-1:0][10:0] xoff_level;
@@ -290,7 +289,6 @@ module ingress_port
     .port_index      (port_index),
     .staged_base     (staged_base),
     .staged_limit    (staged_limit),
-    .staged_span     (staged_span),
     .staged_enable   (staged_enable),
     .pending         (pending),
     .headroom        (headroom),
@@ -409,7 +407,6 @@ module ingress_port
     .dscp_map        (dscp_map),
     .staged_base     (staged_base),
     .staged_limit    (staged_limit),
-    .staged_span     (staged_span),
     .staged_enable   (staged_enable),
     .pending         (pending),
     .headroom        (headroom),

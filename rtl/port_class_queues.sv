@@ -8,7 +8,6 @@ module port_class_queues
 
   input  logic [CLASSES-1:0][10:0]       staged_base,
   input  logic [CLASSES-1:0][10:0]       staged_limit,
-  input  logic [CLASSES-1:0][10:0]       staged_span,
   input  logic [CLASSES-1:0]             staged_enable,
   input  logic [CLASSES-1:0]             pending,
   input  logic [CLASSES-1:0][10:0]       headroom,
@@ -59,9 +58,13 @@ module port_class_queues
     logic        enable;
     logic [10:0] desc;
     logic [11:0] free;
+    logic [10:0] staged_span;
     logic        add;
     logic        remove;
 
+    // Cells in the staged region less one; its limit may lie below its base,
+    // where the region wraps at the end of the buffer.
+    assign staged_span = staged_limit[class_index] - staged_base[class_index];
     assign add    = push_valid & push_select[class_index];
     assign remove = credit_return & (credit_class == 3'(class_index));
 
@@ -85,7 +88,7 @@ module port_class_queues
         enable            <= staged_enable[class_index];
         tail[class_index] <= staged_base[class_index];
         desc              <= staged_base[class_index];
-        free              <= {1'b0, staged_span[class_index]} + 12'd1;
+        free              <= {1'b0, staged_span} + 12'd1;
       end else begin
         if (add) begin
           tail[class_index] <= (tail[class_index] == limit) ? base : tail[class_index] + 11'd1;

@@ -24,7 +24,6 @@ module port_registers
   output logic [191:0]             dscp_map,
   output logic [CLASSES-1:0][10:0] staged_base,
   output logic [CLASSES-1:0][10:0] staged_limit,
-  output logic [CLASSES-1:0][10:0] staged_span,
   output logic [CLASSES-1:0]       staged_enable,
   output logic [CLASSES-1:0]       pending,
   output logic [CLASSES-1:0][10:0] headroom,
@@ -224,7 +223,6 @@ module port_registers
     logic [10:0] base_value;
     logic [10:0] pair_base_value;
     logic [10:0] limit_value;
-    logic [10:0] span_value;
     logic        enable_value;
     logic [10:0] headroom_value;
     logic [10:0] xoff_value;
@@ -244,14 +242,11 @@ module port_registers
       .gated_clk (class_clk)
     );
 
-    // The span (limit less base) is kept beside the completed pair so that a
-    // change takes effect without a subtraction in that cycle.
     always_ff @(posedge class_clk) begin
       if (!rst_n) begin
         base_value      <= RESET_ENABLE ? {port_index, RESET_SLOT, 6'd0} : 11'd0;
         pair_base_value <= RESET_ENABLE ? {port_index, RESET_SLOT, 6'd0} : 11'd0;
         limit_value     <= RESET_ENABLE ? {port_index, RESET_SLOT, 6'd63} : 11'd0;
-        span_value      <= RESET_ENABLE ? 11'd63 : 11'd0;
         enable_value    <= RESET_ENABLE;
         headroom_value  <= 11'd48;
         xoff_value      <= 11'h7FF;
@@ -263,7 +258,6 @@ module port_registers
             pair_base_value <= base_value;
             limit_value     <= access_data[10:0];
             enable_value    <= access_data[16];
-            span_value      <= access_data[10:0] - base_value;
           end
           FIELD_HEADROOM: headroom_value <= access_data[10:0];
           FIELD_XOFF:     xoff_value <= access_data[10:0];
@@ -276,7 +270,6 @@ module port_registers
     assign written_base[class_index]  = base_value;
     assign staged_base[class_index]   = pair_base_value;
     assign staged_limit[class_index]  = limit_value;
-    assign staged_span[class_index]   = span_value;
     assign staged_enable[class_index] = enable_value;
     assign headroom[class_index]      = headroom_value;
     assign xoff_level[class_index]    = xoff_value;
