@@ -410,6 +410,45 @@ clock_tree_synthesis -clk_nets $tree_nets -max_skew $clock_max_skew -max_slew $c
   -buf_list $clock_buffers -root_buf $clock_root_buffer
 report_cts -out_file $build_dir/reports/5_cts.cts.rpt
 
+# ROOT CHAINS OF THE TAPS' TREES
+# The builder can begin a tap's tree with buffers that each drive a single
+# buffer. spine_6's tree began with two, 48 ps in front of all its registers:
+# the tap stood 18 ps past its aim before any balance, which only adds delay,
+# and its latest registers came to 358 ps on the routed top, past the limit of
+# 350 ps (run 046). Every register of the tap passes such a buffer, so taking
+# it out moves the whole tap earlier alike, and the balance below pads the tap
+# to its aim. Chains further down a tree are the builder's balance between its
+# branches and stay.
+proc sink_iterms {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }
+}
+set root_chain 0
+foreach tap $tap_names {
+  set net [dict get $trunk_nets $tap]
+  while {1} {
+    set sinks [sink_iterms $net]
+    if {[llength $sinks] != 1} {
+      break
+    }
+    set inst [[lindex $sinks 0] getInst]
+    if {![regexp {^clkbuf_\d} [$inst getName]]} {
+      break
+    }
+    set chain_net [[$inst findITerm Y] getNet]
+    set loads [sink_iterms $chain_net]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set load [lindex $loads 0]
+    $load disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $chain_net
+    $load connect $net
+    incr root_chain
+  }
+}
+puts "root chains of the taps' trees: $root_chain buffers taken out"
+
 # Follows a clock net up through buffers and inverters. Returns the clock mux
 # that drives it, or nothing if a clock gate or other logic lies on the way.
 proc clock_mux_of {net} {
