@@ -16,6 +16,12 @@ set max_routing_layer M6
 set fifo_macro fakeregfile_32x46
 set macro_band_top 0.80
 set macro_halo 1.0
+# The macros' own grid keeps the cell grid's straps out of its halo. At 1.0 um
+# it took the strap pair at x 22.68 beside u_macro_1, where the rows beside
+# the macro end: the macro's clock buffer and the hold buffers at its pins drew
+# their current along 4.3 um of rail to the next via, and the drop there was
+# 0.55% against the limit of 0.5% (run 046). At 0.6 um the pair stays.
+set macro_grid_halo 0.6
 
 # PINS
 set pin_layer M5

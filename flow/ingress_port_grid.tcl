@@ -19,7 +19,7 @@ add_pdn_connect -grid cells -layers {M5 M6}
 # strap of each net crosses a macro and the drop at the macro was 1.2%, so each
 # macro gets M5 straps of its own, close enough that no point of an M4 pin lies
 # more than about half a micron from a via.
-define_pdn_grid -name fifo_macros -macro -cells $fifo_macro -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+define_pdn_grid -name fifo_macros -macro -cells $fifo_macro -halo "$macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo"
 add_pdn_stripe -grid fifo_macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.54
 add_pdn_connect -grid fifo_macros -layers {M4 M5}
 add_pdn_connect -grid fifo_macros -layers {M5 M6}
