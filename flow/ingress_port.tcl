@@ -15,12 +15,17 @@ set max_routing_layer M6
 # The band of three macros splits the MAC side (north) from the larger core side.
 set fifo_macro fakeregfile_32x46
 set macro_band_top 0.80
-set macro_halo 1.0
-# The macros' own grid keeps the cell grid's straps out of its halo. At 1.0 um
-# it took the strap pair at x 22.68 beside u_macro_1, where the rows beside
-# the macro end: the macro's clock buffer and the hold buffers at its pins drew
+# Rows end macro_halo_x um beside a macro and macro_halo um above and below it.
+# The macros' own grid keeps the cell grid's straps out of its halo. With 1.0
+# um for both, the rows beside u_macro_1 ended at x 22.68, short of the cell
+# grid's strap pair at 22.68 (VSS) and 22.87 (VDD), which the grid's halo took
+# as well: the macro's clock buffer and the hold buffers at its pins drew
 # their current along 4.3 um of rail to the next via, and the drop there was
-# 0.55% against the limit of 0.5% (run 046). At 0.6 um the pair stays.
+# 0.55% against the limit of 0.5% (run 046). With the grid's halo at 0.6 um
+# the VSS drop passed and VDD read 0.53%, since the rails still ended before
+# the VDD strap; at 0.6 um beside the macros they reach past both.
+set macro_halo 1.0
+set macro_halo_x 0.6
 set macro_grid_halo 0.6
 
 # PINS

@@ -58,7 +58,7 @@ foreach inst $macros {
 
 # TAPS
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo
 
 # POWER GRID
 source flow/ingress_port_grid.tcl
