@@ -4,7 +4,7 @@ Integration
 ``ingress_buffer`` is delivered as a hardened block of 480 x 240 um in ASAP7, with its
 eight ``ingress_port`` partitions and sixteen ``fakeram_256x128`` macros inside. These
 notes give what chip integration needs to place and connect it. Each figure names the
-run it comes from. Run 044 is the closing run, in which both levels passed sign-off and
+run it comes from. Run 051 is the closing run, in which both levels passed sign-off and
 every own check, and its layout is the delivered one. Ports and registers are defined in
 the Interface note and the design's reasons in the Specification.
 
@@ -24,8 +24,8 @@ standard-cell rows  x 1.08 to 478.87 um, the full height, cut around the macros 
 signal layers       M1 to M7 (routing from M2)
 supply layers       M9 mesh over the whole outline, M8 mesh outside the partitions, M9
                     straps as supply pins
-partitions          ``u_port_N`` at (3.024 + 60N, 160.11) um, 54 x 73.17 um, N
-                    (run 044)
+partitions          ``u_port_N`` at (3.024 + 60N, 160.11) um, 54 x 72.63 um, N
+                    (run 051)
 packet buffer       16 macros of 16.72 x 84 um in upright pairs from y 54 um, five
                     pairs west of the keep-out and three east
 =================== ==================================================================
@@ -37,7 +37,7 @@ Floorplan), 83 x 83 um centred at (288, 96). The layout keeps a box 0.5 um large
 side clear of cells and of M1 to M6, from x 246 to 330 um and y 54 to 138 um. The macro
 pair to its west stands flush against it, so no gap is left between them.
 
-Over the keep-out the block runs M7 signal wires (196 nets in run 044) and its M8 and M9
+Over the keep-out the block runs M7 signal wires (44 nets in run 051) and its M8 and M9
 mesh. The block surrounds
 the keep-out on M1 to M6 and reserves nothing for the monitor's own supply or signals.
 
@@ -49,24 +49,24 @@ south edges and an 84 x 24 nm shape on M4 on the west edge. They are placed by
 ``flow/ingress_buffer/floorplan.tcl`` (section PINS), which confines each group to a
 stretch of its edge and leaves the order within that stretch to the pin placer. The bits
 of a bus are therefore not in index order. The tables give the stretches in the routed
-layout of run 044, and the exact place of each pin is in that layout's DEF.
+layout of run 051, and the exact place of each pin is in that layout's DEF.
 
 North edge, M5. The pins of MAC port ``N`` stand over ``u_port_N``. Of the 1,168 MAC
 pins 1,160 lie straight above the partition pin that they feed and the others within
-0.48 um of it, except ``mac7_rx_clk``, 32.35 um west of it. Positions are given as x - 60N,
-which is the same for every port within 0.2 um except where noted.
+0.48 um of it, except ``mac7_rx_clk``, 33.89 um west of it. Positions are given as x - 60N,
+which is the same for every port except where noted.
 
 =============================================== ===== ========================================
 pins                                            count x - 60N (um)
 =============================================== ===== ========================================
-``macN_rx_data``                                128   4.76 to 14.65, 23.68 to 34.04 and
-                                                      45.56 to 54.68
-``macN_rx_rst_n``                               1     54.88
-``macN_rx_clk``                                 1     50.46 to 50.65 (``mac7_rx_clk`` at 18.59)
-``macN_rx_valid``, ``_sop``, ``_err``, ``_eop`` 4     53.72, 52.96, 49.02, 44.51
-``macN_rx_empty``                               4     34.91 to 35.29, and 39.71 among the
+``macN_rx_data``                                128   5.34 to 15.23, 19.64 to 30.78 and
+                                                      43.93 to 53.34
+``macN_rx_rst_n``                               1     46.81
+``macN_rx_clk``                                 1     50.84 (``mac7_rx_clk`` at 17.44)
+``macN_rx_valid``, ``_sop``, ``_err``, ``_eop`` 4     52.76, 53.53, 48.44, 41.92
+``macN_rx_empty``                               4     31.74 to 35.58, and 42.20 east of the
                                                       ``pfc_xoff`` bits
-``macN_pfc_xoff``                               8     36.25 to 40.09
+``macN_pfc_xoff``                               8     37.50 to 40.28
 =============================================== ===== ========================================
 
 South edge, M5, west to east.
@@ -74,16 +74,16 @@ South edge, M5, west to east.
 ====================== ===== ==========================================================
 pins                   count x (um)
 ====================== ===== ==========================================================
-``cell_valid``         1     236.12
-``core_clk``           1     243.71
-``core_rst_n``         1     243.90
-``cell_data``          256   251.20 to 340.00, 220 of them from 316.86 on
-``cell_port``          3     311.10 to 321.56
-``cell_bytes``         5     314.08 to 317.72
-``cell_err``           1     317.05
-``cell_eop``           1     317.15
-``cell_class``         3     319.07 to 319.74
-``cell_sop``           1     321.85
+``cell_valid``         1     227.77
+``core_clk``           1     240.73
+``core_rst_n``         1     243.32
+``cell_data``          256   245.82 to 340.00, 170 of them from 323.00 on
+``cell_port``          3     293.44 to 296.51
+``cell_err``           1     294.40
+``cell_eop``           1     294.59
+``cell_bytes``         5     295.36 to 297.76
+``cell_class``         3     295.45 to 295.64
+``cell_sop``           1     296.12
 ====================== ===== ==========================================================
 
 West edge, M4, north to south.
@@ -98,49 +98,43 @@ West edge, M4, north to south.
    * - ``apb_paddr[0]``, ``apb_paddr[1]``
      - 2
      - 239.20, 239.10
-   * - ``scan_in[48]``
-     - 1
-     - 238.33
-   * - ``apb_pwrite``, ``apb_pwdata[1]``
+   * - ``scan_in[48]``, ``scan_in[49]``
      - 2
-     - 237.18, 237.08
+     - 238.43, 238.33
    * - ``apb_clk``
      - 1
-     - 230.36
+     - 234.78
    * - ``scan_clk``
      - 1
-     - 226.24
-   * - ``apb_pwdata[26]``
-     - 1
-     - 226.04
-   * - ``scan_out``, 40 of the partitions' 48
-     - 40
-     - 166.62 to 162.88
+     - 224.03
+   * - ``scan_out``, 36 of the partitions' 48
+     - 36
+     - 166.72 to 163.36
    * - ``scan_in[0]`` to ``scan_in[47]``
      - 48
-     - 162.78 to 158.27
-   * - ``scan_out``, the other 8 of the partitions'
-     - 8
-     - 158.17 to 157.50
+     - 163.26 to 158.75
+   * - ``scan_out``, the other 12 of the partitions'
+     - 12
+     - 158.65 to 157.60
    * - ``apb_prdata``, ``apb_pwdata`` (18 bits), ``apb_paddr[15:2]``, ``apb_psel``,
        ``apb_penable``, ``apb_pready``, ``apb_pslverr`` and the top's 12 ``scan_out``, with
-       ``test_mode`` (153.76) and ``apb_rst_n`` (153.56) among them
-     - 82
-     - 157.40 to 145.98 (``apb_pwdata[4]`` at 144.92, ``apb_pwdata[5]`` at 139.45)
-   * - ``apb_pwdata`` bits 0, 2, 3, 6, 7, 11, 19, 22 to 24, 27 and 31, with ``scan_en``
-       (54.49) among them
-     - 13
-     - 54.78 to 46.24 (``apb_pwdata[3]`` at 30.78)
-   * - ``scan_in[49]`` to ``scan_in[59]``
-     - 11
-     - 1.69 to 0.73
+       ``test_mode`` (154.14), ``apb_rst_n`` (153.95) and ``apb_pwrite`` (150.59) among them
+     - 83
+     - 157.50 to 147.71 (``apb_pwdata[5]`` at 141.08)
+   * - ``apb_pwdata`` bits 0 to 3, 6, 7, 11, 19, 22 to 24, 26, 27 and 31, with ``scan_en``
+       (55.07) at their north end
+     - 15
+     - 55.07 to 42.88
+   * - ``scan_in[50]`` to ``scan_in[59]``
+     - 10
+     - 1.69 to 0.83
 
 The partition has its pins on M5 along its north and south edges, placed clear of its
 own M5 straps by ``flow/ingress_port_floorplan.tcl`` (section PINS). M4 and M6 are kept
-out of a 0.5 um strip along both edges, so that the top reaches the pins on M5 alone. The
-In run 044 the MAC ports and ``pfc_xoff`` are on the north edge (x 1.74 to 51.85 um,
-``mac_rx_clk`` at 47.92), and the core-side ports on the south edge (x 1.45 to 52.52 um,
-``core_clk`` at 13.36 and ``core_rst_n`` at 24.68). The north pins stand at least
+out of a 0.5 um strip along both edges, so that the top reaches the pins on M5 alone.
+In run 051 the MAC ports and ``pfc_xoff`` are on the north edge (x 2.32 to 50.51 um,
+``mac_rx_clk`` at 48.30), and the core-side ports on the south edge (x 1.45 to 52.52 um,
+``core_clk`` at 21.90 and ``core_rst_n`` at 42.06). The north pins stand at least
 0.192 um (four M5 tracks) apart. At two tracks the top's route left M4 markers between
 neighbouring pins. Its supply pins are its M6 straps.
 
@@ -168,7 +162,7 @@ pad         16 um, feeding each M9 strap of its net under it (two per pad) at ei
             2 um apart
 =========== =================================================================================
 
-The two northern rows lie over the partition row (y 160.11 to 233.28 um in run 044), so
+The two northern rows lie over the partition row (y 160.11 to 232.74 um in run 051), so
 that each partition has two bumps of each net over it. We count the drop from these
 points, so the chip's bumps or redistribution must feed the M9 straps at least as
 densely for the figures below to hold. Any drop above M9 is outside the block's budget.
@@ -179,15 +173,16 @@ levels, because their drops add:
 ====================== ====== ================= ==============================================
 level                  share  drop, VDD / VSS   power it rests on
 ====================== ====== ================= ==============================================
-partition grid         0.5%   0.40% / 0.43%     16.9 mW per partition (its sign-off figure),
+partition grid         0.5%   0.40% / 0.50%     16.9 mW per partition (its sign-off figure),
                                                 with 0.8 mW per FIFO macro
-top grid and mesh      1.5%   1.02% (7.17 mV)   258.8 mW for the block on the bench's
-                              / 1.22% (8.53 mV) workload at TT (sign-off), with 16.9 mW per
+top grid and mesh      1.5%   1.07% (7.49 mV)   258.5 mW for the block on the bench's
+                              / 1.22% (8.52 mV) workload at TT (sign-off), with 16.9 mW per
                                                 partition and 3.5 mW per SRAM
 ====================== ====== ================= ==============================================
 
-Both rows are from run 044. The top's worst drop lies inside the partitions, on VDD at
-``u_port_0`` (30.0, 192.8) and on VSS at ``u_port_1`` (90.0, 192.6).
+Both rows are from run 051. The partition's VSS drop is 0.495%, at a FIFO macro's clock
+buffer (7.29, 57.24). The top's worst drop lies on VDD at a leaf clock buffer of the spine
+(174.5, 65.1) and on VSS inside ``u_port_1`` (90.0, 192.3).
 
 Clocks
 ------
@@ -198,7 +193,7 @@ trunk of strong buffers to the band under the partitions, where four nodes carry
 partitions' core pins, and to taps along the band and the spine, below which the tree
 builder's trees reach the registers. Clock gates stand among the registers that they
 drive. Insertion is measured at SS from the pin to the flops, on the routed top with
-extracted parasitics and both levels loaded flat (run 044):
+extracted parasitics and both levels loaded flat (run 051):
 
 .. list-table::
    :header-rows: 1
@@ -209,36 +204,36 @@ extracted parasitics and both levels loaded flat (run 044):
      - period
      - insertion at SS
    * - ``core_clk``
-     - south, x 243.71 um
+     - south, x 240.73 um
      - 0.94118 ns
-     - 297 to 331 ps at the top's flops (mean 315), 284 to 300 ps at the SRAM clock pins,
-       312 to 376 ps at the partitions' flops (mean 343); the partitions' pins 194 to
-       233 ps
+     - 285 to 342 ps at the top's flops (mean 313), 283 to 298 ps at the SRAM clock pins,
+       313 to 365 ps at the partitions' flops (mean 337); the partitions' pins 195 to
+       231 ps (routed top with the partition's slow view)
    * - ``macN_rx_clk``
      - north, over ``u_port_N``
      - 2.5597 ns
-     - 130 to 138 ps at the partitions' MAC flops, 143 to 151 ps in ``u_port_7``
+     - 129 to 135 ps at the partitions' MAC flops, 143 to 148 ps in ``u_port_7``
    * - ``apb_clk``
-     - west, y 230.36 um
+     - west, y 234.78 um
      - 10 ns
-     - 178 to 182 ps at the top's APB flops (routed top, the project's clock check)
+     - 181 to 182 ps at the top's APB flops (routed top, the project's clock check)
    * - ``scan_clk``
-     - west, y 226.24 um
+     - west, y 224.03 um
      - 10 ns
      - ``shift`` and ``capture`` only
 
 Core-clock skew is 80 ps over the 35,410 unscheduled core flops of both levels, against
-100 ps, and MAC-clock skew is 8 ps, against 80 ps. The top's flops and the SRAM clock pins
-come at most 331 ps after the pin, against the Specification's 350 ps.
+100 ps, and MAC-clock skew is 6 ps, against 80 ps. The top's flops and the SRAM clock pins
+come at most 342 ps after the pin, against the Specification's 350 ps.
 
-The partition's timing views (run 044) give its own insertion from its clock pins to its
+The partition's timing views (run 051) give its own insertion from its clock pins to its
 flops. At 40 ps of input slew, for the rising edge, minimum and maximum:
 
 ================ ============= ============= =============
 partition pin    SS            TT            FF
 ================ ============= ============= =============
-``core_clk``     101 / 138 ps  80 / 108 ps   68 / 93 ps
-``mac_rx_clk``   79 / 92 ps    61 / 72 ps    51 / 62 ps
+``core_clk``     100 / 127 ps  79 / 100 ps   67 / 85 ps
+``mac_rx_clk``   79 / 90 ps    61 / 70 ps    51 / 60 ps
 ================ ============= ============= =============
 
 The port budgets of the Specification (section Clocks) count from the mean arrival of
@@ -247,30 +242,31 @@ each clock at the block's registers, not from its pin. The block was timed with 
 constraints of each corner write each port delay from the reference register whose
 clock arrival stands nearest that corner's mean; the files ``*.arrivals.txt`` of the
 hand-off name the register of each clock, mode and corner. On the routed top of run
-044, with the sign-off's extraction, the means from the clock pin are:
+051, with the sign-off's extraction, the means from the clock pin are:
 
 =============== =========== ======= ======= =======
 clock           mode        SS      TT      FF
 =============== =========== ======= ======= =======
-``core_clk``    ``func``    291 ps  232 ps  201 ps
-``apb_clk``     ``func``    168 ps  129 ps  109 ps
-``scan_clk``    test modes  569 ps  455 ps  395 ps
+``core_clk``    ``func``    288 ps  230 ps  199 ps
+``apb_clk``     ``func``    167 ps  127 ps  106 ps
+``scan_clk``    test modes  550 ps  440 ps  383 ps
 =============== =========== ======= ======= =======
 
 The MAC ports of the top count from their MAC clock's pin, since the top has no register
-on a MAC clock. The partition's ports count from its own registers: 131, 100 and 83 ps
-after its ``core_clk`` pin at SS, TT and FF, and 86, 66 and 56 ps after ``mac_rx_clk``
-(run 044).
+on a MAC clock. The partition's ports count from its own registers: 122, 93 and 79 ps
+after its ``core_clk`` pin at SS, TT and FF, and 86, 66 and 55 ps after ``mac_rx_clk``
+(run 051).
 
 A timer reads a port delay given against a reference register at that register's clock
 arrival. For the setup check of an output the sign-off counts from the register's late
 arrival, and the hand-off's load test from its early arrival with the credit for the
-clock path that the two registers share, which is up to 12 ps tighter where an output
-is the worst path (run 044; ``flow/handoff_differences.txt``).
+clock path that the two registers share, which is up to 13 ps tighter where an output
+is the worst path of the partition and 17 ps at the top (run 051;
+``flow/handoff_differences.txt``).
 
 The only scheduled offsets are at the 16 SRAM clock pins, 40 ps before the mean of the
-unscheduled core flops, for the read data (Clock schedule). In run 044 they landed 36 to
-52 ps early. No offset reaches the block's pins.
+unscheduled core flops, for the read data (Clock schedule). In run 051 they landed 33 to
+47 ps early. No offset reaches the block's pins.
 
 Resets
 ------
@@ -325,7 +321,7 @@ The block has full scan with muxed-D flops (``SDFH``) on 60 chains, stitched by 
 in the layout, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``. In shift ``test_mode``
 and ``scan_en`` are high and every flop is clocked by ``scan_clk``. ``scan_en`` drives all
 38,007 scan flops and the test enable of every clock gate. The SRAM and FIFO macros are
-not on the chains. Chain lengths in the routed netlists of run 044:
+not on the chains. Chain lengths in the routed netlists of run 051:
 
 =================== ============================== =============== ==========================
 chains              flops of                       clock in func   flops per chain
@@ -345,7 +341,7 @@ The capture cycle (``test_mode`` high, ``scan_en`` low, every clock mux passing
 mode's period, uncertainties and tester shares. It excludes no path: the Gray pointers,
 the FIFO's reset handshake, the MAC reset past its synchronizer and the bridge's
 handshake and held data are timed from one ``scan_clk`` edge to the next, and all meet
-hold at FF (figures in the README, run 044). Pattern generation therefore need not mask
+hold at FF (figures in the README, run 051). Pattern generation therefore need not mask
 any flop for timing; a capture may launch and capture across the former clock domains
 in the same pulse.
 
@@ -363,20 +359,19 @@ after the arrival at ``core_clk``.
   test clock from that trunk's tap, so the two paths share everything but the last tap
   to each pin.
 
-On the routed top of run 044 the MAC pin comes 27 to 36 ps after the core pin at SS and
-16 to 24 ps after it at FF, within the budget at both corners, since both pins take the
+On the routed top of run 051 the MAC pin comes 30 to 36 ps after the core pin at SS and
+20 to 24 ps after it at FF, within the budget at both corners, since both pins take the
 same trunk up to the band. The tester's reference is the mean arrival of ``scan_clk`` at
 all registers, which the core flops set, so the partition's MAC inputs count from its
 core pin in shift. In ``test_mode`` each MAC reset pin reaches the MAC-side flops past its
 synchronizer. The partition's functional timing view has no arc for that path, and its
 shift and capture views have (see Hand-off views). A delay cell at each partition's
-reset pin keeps that path's hold, and ``u_port_0``, ``u_port_1``, ``u_port_2``,
-``u_port_3`` and ``u_port_7`` have two. The second was added on the finished layout
-(run 044), where the top timed with the partition's shift view missed hold by 11 and
-14 ps at FF at ``u_port_0`` and ``u_port_1``, whose MAC pins take ``scan_clk`` latest,
-and kept less than the stage's 8 ps margin at the other three, counted from the
-tester's reference at the top's own registers. With the second cells the eight pins
-meet hold in shift at FF by 10.3 to 35.7 ps.
+reset pin keeps that path's hold, and ``u_port_0`` and ``u_port_1`` have two. The
+second was added on the finished layout (run 051), where the top timed with the
+partition's shift view kept only 5.4 and 2.0 ps of hold at FF at ``u_port_0`` and
+``u_port_1``, less than the stage's 8 ps margin, counted from the tester's reference at
+the top's own registers. With the second cells the eight pins meet hold in shift at FF
+by 16.6 to 37.8 ps.
 
 PFC status
 ----------
@@ -465,8 +460,9 @@ and corner (``load_test_table.rst`` in the hand-off). A difference of more than 
 fails the hand-off unless ``flow/handoff_differences.txt`` gives its cause, naming the
 start or end of the worst path. In ``shift`` and ``capture`` the load test reads the
 partition's view of the mode, whose MAC reset arc past the synchronizer the sign-off's
-functional view lacks, so its worst top setup path there is ``mac2_rx_rst_n`` into
-``u_port_2`` (+5,770 ps at SS against the sign-off's +6,022 ps, run 044). Six more
+functional view lacks, so its worst top setup path there is ``mac0_rx_rst_n`` into
+``u_port_0`` (+5,767 ps at SS against the sign-off's +5,859 ps, run 051), and its worst
+hold path at FF is ``mac7_rx_rst_n`` into ``u_port_7`` (+5.1 ps against +7.2 ps). Six more
 sessions link both delivered netlists flat, with both SPEFs, the top's constraints and
 then the flat ones, for every mode at SS and FF, and list each endpoint of a path
 between two clocks with what bounds it. In ``func`` each such endpoint must be bounded
