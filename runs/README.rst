@@ -66,4 +66,12 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 044  ingress_buffer sign-off       5        +63.6     0        +1.7     n/a      0     n/a       SIGNOFF PASS; flat hand-off constraints
 045  ingress_port   sign-off       5        +37.9     0        +7.8     0        0     2,299     SIGNOFF PASS, release 1.0.2
 045  ingress_buffer sign-off       5        +63.6     0        +1.7     n/a      0     n/a       SIGNOFF PASS, release 1.0.2; flat hand-off
+046  ingress_port   sign-off       5        +52.4     0        +9.0     0        0     2,333     SIGNOFF FAIL: die 3,980.3 um2 at 0.54
+047  ingress_port   sign-off       5        +58.2     0        +7.9     0        0     2,319     PASS at 0.545, against the required 54%
+047  ingress_buffer finish         5        +40.1     0        +6.9     n/a      0     n/a       top flops 358 ps: a tap's root chain
+048  ingress_buffer finish         5        +41.3     0        +6.9     n/a      0     n/a       root chains out: top flops 324 ps
+049  ingress_port   sign-off       5        +36.9     0        +8.7     0        0     2,280     span register out, 269 rows; IR 0.55%
+050  ingress_port   sign-off       5        n/a       n/a      n/a      0        n/a   n/a       macro grid halo 0.6 um: VDD IR 0.528%
+051  ingress_port   sign-off       5        +41.5     0        +8.8     0        0     2,285     SIGNOFF PASS, recorded: rows 0.6 um
+051  ingress_buffer sign-off       5        +64.1     0        +7.2     n/a      0     n/a       SIGNOFF PASS, recorded; own checks pass
 ==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================

@@ -11,61 +11,60 @@ configured over APB.
 
 ![Routed top level: eight partitions along the north edge, sixteen SRAMs in upright pairs around the keep-out, the spine along the south](doc/ingress_buffer.png)
 
-The picture is the routed top of run 044 without its wires, drawn by
+The picture is the routed top of run 051 without its wires, drawn by
 `make top-readme-image`.
 
 ## Targets and results
 
-Release 1.0.2 is commit `5ed351b`, whose clean checkout run 045 signed off with
-`--release` (**SIGNOFF PASS** at the partition, 29 passed, and at the top, 31
-passed, lock and record included), checked with every own check and handed off;
-the commits after it add the run's record and the README. Its layout is run 044's:
-both levels were laid out again from the RTL of commit `2ba1be2`, which mends two
-faults (a MAC reset lost the word sampled just before it, and a carve change of an
-idle class applied its first write alone), and first signed off with `--record`
-from commit `2d24f36`. Release 1.0.2 also delivers flat constraints of the top by
-mode and corner and adds the bench item `carve_wrap`. Release 1.0.1 (commit
-`bc2369f`, run 043) and release 1.0 (commit `f1d1fb4`) stay buildable from their
-commits. Figures come from run 044 unless another run is named, and run 045
-repeated them on the same layout (the run table is `runs/README.rst`). Figures
-that involve the SRAM or FIFO macros rest on their typical-only views and are
-estimates: power, IR drop and the timing of paths into and out of the macros.
+The layout of run 051, built from commit `5341dad`, is signed off with `--record`
+at both levels (**SIGNOFF PASS** at the partition, 28 passed, and at the top,
+30 passed), checked with every own check and handed off; the commits after it
+add the run's record and the documents. Its RTL mends a carve fault: a `BASE` write
+while a carve change was pending joined that change, and the class could then write
+over another port's unread cells (bench item `carve_next`, which fails on the RTL
+before commit `a573245`). Both levels were laid out again for it. This layout has
+not been signed off with `--release`: the last release run is that of release
+1.0.2 (commit `5ed351b`, run 045), which lacks the mend. Releases 1.0.2, 1.0.1
+(`bc2369f`) and 1.0 (`f1d1fb4`) stay buildable from their commits. Figures come
+from run 051 unless another run is named (the run table is `runs/README.rst`).
+Figures that involve the SRAM or FIFO macros rest on their typical-only views and
+are estimates: power, IR drop and the timing of paths into and out of the macros.
 
 | target | required | measured | run |
 |---|---|---|---|
-| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | 044, bench `+test=workload` |
-| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | 044, bench `+test=workload` |
-| cells lost to bank conflicts or FIFO overflow | 0 | 0 | 044, bench `+test=workload` |
-| calendar grant to cell at the south edge | at most 6 cycles | 6 | 044, bench `+test=workload` |
-| die outline, top / partition | at most 115,200 / 3,966 um2 | 480 x 240 um / 54 x 73.17 um (3,951 um2) | 044 |
-| setup, partition, SS, func / shift / capture (sign-off) | met | +37.9 ps / +2,602 ps / +2,602 ps | 044 |
-| hold, partition, FF, func / shift / capture (sign-off) | met | +7.8 ps / +7.8 ps / +7.8 ps | 044 |
-| setup, top, SS, func / shift / capture (sign-off) | met | +63.6 ps / +6,022 ps / +6,022 ps | 044 |
-| hold, top, FF, func / shift / capture (sign-off) | met | +1.7 ps / +1.7 ps / +1.7 ps | 044 |
-| setup and hold, flat across the hierarchy, func | met | +23.6 ps setup SS, +3.6 ps hold FF | 044, `flat-timing` |
-| setup and hold, flat across the hierarchy, shift | met | setup met (+5.75 ns), +3.6 ps hold FF | 044, `flat-timing` |
-| capture cycle (`test_mode` high, `scan_en` low), setup SS / hold FF, partition / top / flat | met | +2,602 ps / +7.8 ps; +6,022 ps / +1.7 ps; +5,746.6 ps / +3.6 ps | 044, sign-off and `flat-timing` |
-| flat load of the delivered files (both netlists and SPEFs, the top's and the flat constraints), func | met, every crossing in the partitions bounded | +30.6 ps setup SS, +1.5 ps hold FF; 120 of 120 crossing endpoints bounded | 044, `make handoff` |
-| MAC reset pins in shift and capture at FF, top with the partition's test views | met | +10.3 to +35.7 ps (second pads at `u_port_0`, 1, 2, 3 and 7) | 044, pads stage |
-| hand-off load test: 18 sessions (2 levels, 3 modes, SS / TT / FF) from the delivered files | within 2 ps of the sign-off, or the cause written | every hold within 0.05 ps; the top's func setup within 0.4 ps; the partition's setup 5 to 12 ps tighter where an output is worst, the top's shift and capture setup 63 to 252 ps tighter where the MAC reset arc of the partition's test view is worst; causes written | 044, `make handoff` |
-| scan-clock budget between a partition's clock pins, shift | at most 50 ps either way | MAC pin 27 to 36 ps after the core pin at SS, 16 to 24 ps at FF | 044, finishing stage |
-| core-clock insertion, top flops / SRAM clock pins | at most 350 ps | 297 / 315 / 331 ps; SRAMs 284 to 300 ps | 044, `clock-tree-flat` |
-| core-clock insertion, partition flops | at most 600 ps | 312 / 343 / 376 ps | 044, `clock-tree-flat` |
-| core-clock skew across the hierarchy | at most 100 ps | 80 ps over 35,410 unscheduled flops | 044, `clock-tree-flat` |
-| scheduled clock offsets (SRAMs, -40 ps) | -30 to -150 ps, within 15 ps of schedule | 16 of 16 within, -36 to -52 ps | 044, `clock-tree-flat` |
-| MAC-clock insertion and skew | at most 600 ps, 80 ps | 130 to 151 ps, 8 ps | 044, `clock-tree-flat` |
-| clock-pin slew at TT, top | at most 60 ps | 49.1 ps, 0 of 9,367 pins over, in every mode | 044, `clocks` |
-| hold-buffer area, partition / top, FF | under 8% / 10% | 2.89% / 2.54% | 044, `hold-area` |
-| SLVT share of cells, partition / top | at most 25% | 4.4% / 22.2% | 044, `slvt-share` |
-| scan: chains flushed through the routed netlists | every chain | 6 of 6 in the partition, 60 of 60 at the top | 044, `scan-shift-routed` |
-| four-state reset, control outputs known | every cycle | 400 of 400 cycles | 044, `reset-xcheck` |
-| static IR drop, partition / top share | 0.5% / 1.5% | 0.40% VDD, 0.43% VSS in the partition; 1.02% VDD, 1.22% VSS at the top (estimates) | 044 |
-| routing violations, partition / top | 0 | 0 / 0 (no violation, open or short) | 044 |
-| global route with the partition's south outputs 30 ps later | under 1% over capacity, no violation | 734 of 354,482 gcells over capacity (0.21%), no violation | 044, `make top-sensitivity` |
-| power, top, bench workload at TT (sign-off) | no limit | 258.8 mW (estimate) | 044 |
-| DRC, LVS, equivalence, both levels | no error | pass | 044 |
-| mutants, top / partition | bars of the limits | 30 of 30 and 16 of 20 / 29 of 30 and 19 of 20 | 045 |
-| line and branch coverage, both levels | at least 90% | 99.2% / 98.2% at the partition, 99.0% / 97.9% at the top | 045 |
+| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | 051, bench `+test=workload` |
+| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | 051, bench `+test=workload` |
+| cells lost to bank conflicts or FIFO overflow | 0 | 0 | 051, bench `+test=workload` |
+| calendar grant to cell at the south edge | at most 6 cycles | 6 | 051, bench `+test=workload` |
+| die outline, top / partition | at most 115,200 / 3,966 um2 | 480 x 240 um / 54 x 72.63 um (3,922 um2) | 051 |
+| setup, partition, SS, func / shift / capture (sign-off) | met | +41.5 ps / +2,596 ps / +2,596 ps | 051 |
+| hold, partition, FF, func / shift / capture (sign-off) | met | +8.8 ps / +8.8 ps / +8.8 ps | 051 |
+| setup, top, SS, func / shift / capture (sign-off) | met | +64.1 ps / +5,859 ps / +5,859 ps | 051 |
+| hold, top, FF, func / shift / capture (sign-off) | met | +7.2 ps / +7.2 ps / +7.2 ps | 051 |
+| setup and hold, flat across the hierarchy, func | met | +11.9 ps setup SS, +7.2 ps hold FF | 051, `flat-timing` |
+| setup and hold, flat across the hierarchy, shift | met | setup met (+5.74 ns), +7.2 ps hold FF | 051, `flat-timing` |
+| capture cycle (`test_mode` high, `scan_en` low), setup SS / hold FF, partition / top / flat | met | +2,596 ps / +8.8 ps; +5,859 ps / +7.2 ps; +5,737.8 ps / +7.2 ps | 051, sign-off and `flat-timing` |
+| flat load of the delivered files (both netlists and SPEFs, the top's and the flat constraints), func | met, every crossing in the partitions bounded | +20.8 ps setup SS, +7.2 ps hold FF; 120 of 120 crossing endpoints bounded | 051, `make handoff` |
+| MAC reset pins in shift and capture at FF, top with the partition's test views | met | +16.6 to +37.8 ps (second pads at `u_port_0` and `u_port_1`) | 051, pads stage |
+| hand-off load test: 18 sessions (2 levels, 3 modes, SS / TT / FF) from the delivered files | within 2 ps of the sign-off, or the cause written | every hold within 2 ps but the top's in shift and capture at FF, 2.1 ps tighter where the MAC reset arc of the partition's test view is worst; the top's func setup within 2 ps; the partition's setup 5 to 13 ps tighter where an output is worst, the top's shift and capture setup 47 to 91 ps tighter where the MAC reset arc is worst and 17 ps where a scan output is; causes written | 051, `make handoff` |
+| scan-clock budget between a partition's clock pins, shift | at most 50 ps either way | MAC pin 30 to 36 ps after the core pin at SS, 20 to 24 ps at FF | 051, finishing stage |
+| core-clock insertion, top flops / SRAM clock pins | at most 350 ps | 285 / 313 / 342 ps; SRAMs 283 to 298 ps | 051, `clock-tree-flat` |
+| core-clock insertion, partition flops | at most 600 ps | 313 / 337 / 365 ps | 051, `clock-tree-flat` |
+| core-clock skew across the hierarchy | at most 100 ps | 80 ps over 35,410 unscheduled flops | 051, `clock-tree-flat` |
+| scheduled clock offsets (SRAMs, -40 ps) | -30 to -150 ps, within 15 ps of schedule | 16 of 16 within, -33 to -47 ps | 051, `clock-tree-flat` |
+| MAC-clock insertion and skew | at most 600 ps, 80 ps | 129 to 148 ps, 6 ps | 051, `clock-tree-flat` |
+| clock-pin slew at TT, top | at most 60 ps | 43.5 ps, 0 of 9,367 pins over, in every mode | 051, `clocks` |
+| hold-buffer area, partition / top, FF | under 8% / 10% | 2.60% / 2.23% | 051, `hold-area` |
+| SLVT share of cells, partition / top | at most 25% | 4.6% / 23.9% | 051, `slvt-share` |
+| scan: chains flushed through the routed netlists | every chain | 6 of 6 in the partition, 60 of 60 at the top | 051, `scan-shift-routed` |
+| four-state reset, control outputs known | every cycle | 400 of 400 cycles | 051, `reset-xcheck` |
+| static IR drop, partition / top share | 0.5% / 1.5% | 0.40% VDD, 0.50% VSS (0.495%) in the partition; 1.07% VDD, 1.22% VSS at the top (estimates) | 051 |
+| routing violations, partition / top | 0 | 0 / 0 (no violation, open or short) | 051 |
+| global route with the partition's south outputs 30 ps later | under 1% over capacity, no violation | 885 of 354,482 gcells over capacity (0.25%); the detailed router reports no violation, and its cleanup left two markers (see the run's record) | 051, `make top-sensitivity` |
+| power, top, bench workload at TT (sign-off) | no limit | 258.5 mW (estimate) | 051 |
+| DRC, LVS, equivalence, both levels | no error | pass | 051 |
+| mutants, top / partition | bars of the limits | 30 of 30 and 16 of 20 / 29 of 30 and 19 of 20 | 051 |
+| line and branch coverage, both levels | at least 90% | 99.2% / 98.2% at the partition, 99.0% / 97.9% at the top | 051 |
 
 ## What is closed and what is open
 
@@ -78,47 +77,51 @@ Closed:
   (`doc/integration.rst`);
 - the reference model with its tests, the RTL of both levels and the top-level
   bench, with the required throughput figures; the MAC reset keeps every word
-  sampled before it, and a carve change applies the base and limit that software
-  wrote as a pair (bench items `reset_mac_words` and `carve_pair`, which fail on the
-  RTL before commit `2ba1be2`), and `carve_wrap` moves every carve of `u_port_0`;
+  sampled before it, a carve change applies the base and limit that software
+  wrote as a pair, and a pending change keeps the pair that its `LIMIT` write
+  completed, whatever `BASE` is written meanwhile (bench items `reset_mac_words`,
+  `carve_pair` and `carve_next`, which fail on the RTL before commits `2ba1be2`
+  and `a573245`), and `carve_wrap` moves every carve of `u_port_0`;
 - both levels from RTL to GDS and views: **SIGNOFF PASS** at the partition and at
-  the top with `--release` (run 045, on run 044's layout), in the modes `func`,
-  `shift` and `capture`, with the locked die outlines, and every own check on the routed layouts (clock insertion, skew and
-  offsets across the hierarchy, flat timing in all three modes with the partitions'
-  crossing bounds and the FIFO macro derate, hold-buffer area, SLVT share, scan
-  shift through every chain, the four-state reset, the floorplan rules);
+  the top with `--record` (run 051), in the modes `func`, `shift` and `capture`,
+  with the locked die outlines, and every own check on the routed layouts (clock
+  insertion, skew and offsets across the hierarchy, flat timing in all three modes
+  with the partitions' crossing bounds and the FIFO macro derate, hold-buffer area,
+  SLVT share, scan shift through every chain, the four-state reset, the floorplan
+  rules);
 - the capture cycle, timed at both levels and flat with no path excluded;
 - timing views of both levels for `func`, `shift` and `capture` at SS, TT and FF,
   each written in a session of its own, and the MAC reset pins closed against the
   partition's test views by the pads stage;
-- the room at the spine: with the partition's south outputs 30 ps later the top
-  routes with no violation (run 044);
 - `make handoff`: views of both levels by mode and corner, flat constraints of the
   top by mode and corner, a manifest that says which view serves which analysis, and
   a load test of every level, mode and corner from the delivered files against the
-  sign-off, with a flat load of both netlists in every mode (runs 044 and 045).
+  sign-off, with a flat load of both netlists in every mode (run 051).
 
 Open: nothing in `signoff/pending`. Noted in the records:
 
-- The top's hold at FF is +1.7 ps in every mode (sign-off), at the partition input
-  `u_port_1/reg_addr[6]` from `u_reg_bus.port_addr[18]`, timed with the partition's
-  functional view; the flow's own report read +3.6 ps, and release 1.0.1 had +8.6 ps.
-  The flat load of the delivered files reads +1.5 ps at FF. All are met, with little
-  room.
-- The partition's setup at SS is +37.9 ps (+50.2 ps in release 1.0.1), at
-  `u_descriptor_push.g_class[2].written[11]`.
-- The top's own sign-off reads one timing view a corner for a hardened block, the
+- Run 051 was signed off with `--record` in the working tree, not with `--release`
+  from a clean clone; the last release run is run 045 (release 1.0.2).
+- The sensitivity run (the partition's south outputs 30 ps later) routed with 0.25%
+  of the gcells over capacity and no violation in the detailed router's report,
+  but the router's cleanup counted two markers that it left, where the router
+  noted two loops that it does not count; they were not looked at further.
+- The partition's VSS drop is 0.495% against 0.5%, at a FIFO macro's clock buffer
+  (7.29, 57.24); run 049's partition failed at 0.55% before the rows and the
+  macros' grid were changed beside the macros (the record of runs 046 to 051).
+- The top's sign-off reads one timing view a corner for a hardened block, the
   partition's functional one, in every mode: its configuration takes no view by
   mode (run 042). The MAC reset paths past each partition's synchronizer in
   `shift` and `capture` are therefore timed only by `flat-timing`, the pads stage
   and the hand-off's load test (Specification, Partition interface).
-- `flat-timing` reads the layout flow's extraction; the hand-off's flat load, with
-  the sign-off's extraction of both levels, reads +30.6 / +1.5 ps in `func`
-  (run 044).
-- The router leaves two loops on M1 at two leaf clock nets, which it does not
-  count as violations; the sign-off's routing, DRC and LVS checks pass (run 040's
-  record; not looked for again in run 044).
-- No ECO script or metal patch of an earlier layout was retired in run 044: the
+- `flat-timing` reads the layout flow's extraction; its func setup at SS is
+  +11.9 ps, inside `u_port_0`, where the partition's own sign-off reads +46.2 ps
+  for its internal paths. The hand-off's flat load, with the sign-off's
+  extraction of both levels, reads +20.8 / +7.2 ps in `func` (run 051).
+- The router leaves loops on M1 at leaf clock nets, which it does not count as
+  violations; the sign-off's routing, DRC and LVS checks pass (run 040's record;
+  not looked for again).
+- No ECO script or metal patch of an earlier layout was retired in run 051: the
   pads stage and the finishing stage's slew and timing rounds run in the flow.
 
 No limit in the locked files was found to misstate the requirements.
@@ -140,12 +143,12 @@ inside one clock:
 | top | held APB address, data and write, and the held response | one core period, no hold | sampled only after the handshake has passed its synchronizer |
 | top | APB half's reset into the core half's synchronizer | one core period, no hold | reset handshake of the bridge |
 
-The sign-off counts 17 exceptions at the partition and 24 at the top (run 044).
+The sign-off counts 17 exceptions at the partition and 24 at the top (run 051).
 The flat constraints of the top (`constraints/ingress_buffer.MODE.flat.sdc`)
 repeat the partition's crossing bounds for every copy and add no exception of
 their own. There is no `tool:` row: the sign-off command served every check.
 
-Surviving mutants, with the numbers that run 044 gives them. Each was looked at;
+Surviving mutants, with the numbers that run 051 gives them. Each was looked at;
 none has a test that could catch it, for the reason given, which is an argument
 and not a proof (the sign-off's own proof of 110 ran out of time).
 
@@ -154,19 +157,20 @@ and not a proof (the sign-off's own proof of 110 ran out of time).
 | top | 91, 105 (`u_port_2`, `u_port_5`) | the `OCTETS_HI` capture condition inverted | the captured bits 47:32 stay 0 until a class has counted 2^32 octets, about 0.7 s at line rate, so right and wrong captures store the same value in any bench run; the carry is tested in the reference model |
 | top | 90 (`u_port_7`) | the register slave's busy term stuck at 0 | it matters only when an `OCTETS_LO` read lands in the one core cycle after that class's low 17 bits carry, which the bench cannot time across the bridge's crossing |
 | top | 110 (`u_port_4`) | `~core_up` stuck at 1 in the FIFO read side's settle condition | the settle count can then also run while the core side is up, the MAC side parked and the FIFO empty, and reloads the read pointer with the write pointer, which is equal to it there; no write can reach the FIFO before the MAC side's up bit has ended that state |
-| partition | 24 | bit 31 of a counter's read value stuck at 0 | a counter reaches 2^31 only after 2^31 octets (about 0.34 s at line rate) or packets |
+| partition | 25 | bit 31 of a counter's read value stuck at 0 | a counter reaches 2^31 only after 2^31 octets (about 0.34 s at line rate) or packets |
 | partition | 102 | the reset branch of the FIFO read side's close request skipped | the request clears in the first cycle in which no word is pending or held, which every reset of two cycles or more reaches before it ends |
 
-The bench item `carve_wrap` (run 044) caught the partition's other two survivors of
-the first sign-off of this layout: class 2's wrap at a limit below 128 (18) and
-class 4's first cell at a base with bit 4 set (90). Both had survived because no
-bench run moved the carve of `u_port_0`, the instance that the partition's mutants
-change.
+The bench item `carve_wrap` (run 044) caught two earlier survivors of the partition,
+class 2's wrap at a limit below 128 and class 4's first cell at a base with bit 4 set,
+and the read-back of every carve that `carve_next` moves caught a third on the mended
+RTL, bit 10 of class 1's base (22, in the first mutant run of runs 046 to 051). All
+three had survived because no bench run moved that carve of `u_port_0`, the instance
+that the partition's mutants change.
 
 The planned size of about 178,000 placed cells is corrected in the
 specification (section Sizes and margins, design review C4): at `CLASSES` = 5 the
-block has 192,826 placed and 206,001 routed standard cells (run 044), of which
-14,955 and 16,115 per partition. Nothing was padded or cut to reach a size.
+block has 193,819 placed and 210,492 routed standard cells (run 051), of which
+15,025 and 16,078 per partition. Nothing was padded or cut to reach a size.
 
 ## Using the repository
 
@@ -195,10 +199,11 @@ the routed layouts (`make checks-routed`, described in
 sign-off command. The top's flow ends with the pads stage (`make top-pads`), an
 ECO on the finished database, and the sign-off's `frozen` check compares the
 result with the finishing stage's. On this machine (15 cores) the partition's flow
-takes about two minutes and its sign-off 16 minutes, the top's flow about twelve
-minutes on eight threads, synthesis included, and its sign-off about 90 minutes,
+takes about two minutes and its sign-off 16 minutes, the top's flow about ten
+minutes on eight threads, synthesis included, and its sign-off about 110 minutes,
 in which its timing takes nine sessions and an audit of each mode one after
-another, and the own checks 14 minutes, the three side by side (run 044). `make top-sensitivity` routes the top in
+another, and the own checks 17 minutes, the three side by side (run 051).
+`make top-sensitivity` routes the top in
 `build/sensitivity` against a partition view whose south outputs come 30 ps
 later (`LATE_OUTPUTS_PS`). `make handoff`, after `make signoff`, writes the
 hand-off views and flat constraints of both levels into `build/handoff` with a
