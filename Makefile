@@ -16,7 +16,7 @@ include flow/sensitivity.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
-.PHONY: help model-test bench bench-mutants coverage lock ci signoff-early signoff
+.PHONY: help model-test bench bench-mutants bench-fails coverage lock ci signoff-early signoff
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -38,6 +38,22 @@ bench:
 
 bench-mutants:
 	signoff run signoff/ingress_buffer.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# The bad input is the slot arbiter with a push subtracted, not added, where a
+# granted port's next 'several' flag is formed; it leaves a port with a
+# descriptor at the top ineligible. Bench item fifo_join must fail on it.
+BENCH_BAD := $(BUILD)/bench_bad
+bench-fails:
+	@rm -rf $(BENCH_BAD) && mkdir -p $(BENCH_BAD)
+	@cp -r rtl tb $(BENCH_BAD)/
+	@patch -s -d $(BENCH_BAD) -p1 -F0 < tests/cases/bench/several_count.patch
+	@sed -e 's|^rtl/|$(BENCH_BAD)/rtl/|' -e 's|^tb/|$(BENCH_BAD)/tb/|' -e 's|^+incdir+tb|+incdir+$(BENCH_BAD)/tb|' \
+	  tb/ingress_tb.f > $(BENCH_BAD)/files.f
+	@if $(call bench_simulation,$(BENCH_BAD)/files.f,+test=fifo_join,$(BENCH_BAD)/simulation.log); then \
+	  tail -n 3 $(BENCH_BAD)/simulation.log; echo "bench-fails: fifo_join passed a bad input"; exit 1; fi
+	@grep -m 1 "BENCH FAIL" $(BENCH_BAD)/simulation.log || true
+	@grep -q "BENCH FAIL fifo_join: backlog" $(BENCH_BAD)/simulation.log \
+	  || { echo "bench-fails: the bench failed, but not in fifo_join"; exit 1; }
 
 # Line and branch coverage of the bench at both levels.
 coverage:
@@ -61,5 +77,5 @@ signoff:
 # CONTINUOUS INTEGRATION
 # The partition is the level that CI places; the top is held to its constraints
 # on its synthesized netlist.
-ci: model-test bench-mutants coverage port-gpl port-check port-equiv port-early top-early \
+ci: model-test bench-mutants bench-fails coverage port-gpl port-check port-equiv port-early top-early \
   floorplan-check-fails reset-xcheck checks-fail late-outputs-fails

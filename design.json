@@ -166,7 +166,7 @@
       "+test=pfc",
       "+test=calendar",
       "+test=banks",
-      "+test=single_port",
+      "+test=single_port,fifo_join",
       "+test=errors"
     ]
   },

@@ -804,6 +804,7 @@ module ingress_tb;
       "calendar":        test_calendar();
       "banks":           test_banks();
       "single_port":     test_single_port();
+      "fifo_join":       test_fifo_join();
       "errors":          test_errors();
       default:           bench_fail($sformatf("unknown test %s", name));
     endcase
