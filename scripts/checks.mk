@@ -37,11 +37,11 @@ level_lefs = $(shell echo 'source flow/asap7.tcl; source $(call level_settings,$
 
 .PHONY: checks checks-fail reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
   slvt-share slvt-share-fails hold-area hold-area-fails clock-tree clock-tree-fails \
-  flat-timing flat-timing-fails clock-tree-flat clock-tree-flat-fails
+  flat-timing flat-timing-fails clock-tree-flat clock-tree-flat-fails metal-spacing metal-spacing-fails
 
-checks: reset-xcheck scan-shift slvt-share hold-area clock-tree flat-timing clock-tree-flat
+checks: reset-xcheck scan-shift slvt-share hold-area clock-tree flat-timing clock-tree-flat metal-spacing
 checks-fail: reset-xcheck-fails scan-shift-fails slvt-share-fails hold-area-fails clock-tree-fails pending-own-fails \
-  flat-timing-fails clock-tree-flat-fails
+  flat-timing-fails clock-tree-flat-fails metal-spacing-fails
 
 # Runs a check that writes its figure lines to a log, prints those lines, and
 # fails if the check failed or printed none.
@@ -131,6 +131,32 @@ hold-area:
 
 hold-area-fails:
 	$(call expect_failure,hold-area LEVELS=ingress_port HOLD_DEF=tests/cases/hold_area/ingress_port.def,$(CHECKS_BUILD)/hold_area_bad.log,16.22% (limit 8%): FAIL)
+
+# METAL SPACING
+# Every gap between shapes of each routing layer of a level's GDS, over the
+# whole die and at edges of any length, against the layer's smallest spacing.
+# METAL_GDS replaces the GDS of the levels named in LEVELS, METAL_LAYERS their
+# layers.
+PORT_METAL_LAYERS := M1 M2 M3 M4 M5 M6
+TOP_METAL_LAYERS := M1 M2 M3 M4 M5 M6 M7
+METAL_GDS ?=
+METAL_LAYERS ?=
+METAL_BUILD ?= $(CHECKS_BUILD)/metal_spacing
+metal_layers = $(or $(METAL_LAYERS),$(if $(filter ingress_port,$(1)),$(PORT_METAL_LAYERS),$(TOP_METAL_LAYERS)))
+metal-spacing:
+	@mkdir -p $(METAL_BUILD)
+	@status=0; $(foreach level,$(LEVELS),timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/metal_spacing.py --name $(level) \
+	  --gds $(or $(METAL_GDS),$(call level_build,$(level))/final.gds) --layers $(call metal_layers,$(level)) \
+	  --threads $(THREADS) --report $(METAL_BUILD)/$(level).gaps.txt || status=1;) exit $$status
+
+# The bad input holds two M3 line ends 14 nm apart, a line end 12 nm from a long
+# edge and two wires 18 nm apart, which is legal.
+metal-spacing-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(PYTHON) tests/cases/metal_spacing/write_gds.py tests/cases/metal_spacing/short_edges.txt \
+	  $(CHECKS_BUILD)/metal_spacing_bad.gds
+	$(call expect_failure,metal-spacing LEVELS=ingress_port METAL_GDS=$(CHECKS_BUILD)/metal_spacing_bad.gds \
+	  METAL_LAYERS=M3 METAL_BUILD=$(CHECKS_BUILD)/metal_spacing_bad,$(CHECKS_BUILD)/metal_spacing_bad.log,M3 2 gaps under 18 nm over 6 shapes: FAIL at (2.009$(comma) 1.494) 12.0 nm; (1.009$(comma) 1.507) 14.0 nm)
 
 # CLOCK INSERTION AND SKEW
 # One level's database at the slow corner. CLOCK_SPEF, when given, replaces the
@@ -261,7 +287,7 @@ clock-tree-flat-fails:
 # cannot run fails.
 ROUTED_RESULTS ?= $(CHECKS_BUILD)/routed
 ROUTED_CHECKS := reset-xcheck scan-shift-routed slvt-share hold-area clock-tree-routed \
-  flat-timing clock-tree-flat floorplan-routed
+  flat-timing clock-tree-flat floorplan-routed metal-spacing
 
 .PHONY: checks-routed scan-shift-routed clock-tree-routed floorplan-routed pending-own-fails
 
