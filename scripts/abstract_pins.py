@@ -1,4 +1,10 @@
-"""Rewrites a partition's abstract so that only its pin strips stay open on the pin layer."""
+"""Rewrites a partition's abstract so that only its pin strips stay open on the pin layer.
+
+Each blocked layer is blocked over the die and as far past its edges as the
+partition's own shapes of that layer reach, so that the top keeps its wires
+clear of them: the supply rails on the die's south and north edges and the
+grid's vias on them reach up to 23 nm past the outline.
+"""
 
 import argparse
 import re
@@ -44,9 +50,10 @@ def main():
     south_top = args.strip
     north_bottom = height - args.strip
 
-    # PINS AND OBSTRUCTIONS OF THE PIN LAYER
+    # PINS AND OBSTRUCTIONS OF THE PIN LAYER, EXTENT OF EVERY LAYER
     pin_rects = {}
     obstruction_rects = []
+    extent = {}
     section = None
     pin = None
     layer = None
@@ -64,11 +71,15 @@ def main():
             section = None
         elif words[0] == "LAYER":
             layer = words[1]
-        elif words[0] == "RECT" and layer == args.pin_layer:
-            if section == "pin":
-                pin_rects.setdefault(pin, []).append(read_rect(line))
-            elif section == "obs":
-                obstruction_rects.append(read_rect(line))
+        elif words[0] == "RECT" and section in ("pin", "obs"):
+            rect = read_rect(line)
+            x0, y0, x1, y1 = extent.get(layer, (0.0, 0.0, width, height))
+            extent[layer] = (min(x0, rect[0]), min(y0, rect[1]), max(x1, rect[2]), max(y1, rect[3]))
+            if layer == args.pin_layer:
+                if section == "pin":
+                    pin_rects.setdefault(pin, []).append(rect)
+                else:
+                    obstruction_rects.append(rect)
 
     # A shape in a strip on a pin's track is that pin's own wire, so it joins
     # the pin. Every other shape in a strip stays an obstruction.
@@ -107,8 +118,9 @@ def main():
             section = "obs"
             output.append(line)
             for blocked in args.blocked:
+                x0, y0, x1, y1 = extent.get(blocked, (0.0, 0.0, width, height))
                 output.append(f"    LAYER {blocked} ;")
-                output.append(f"     RECT  0 0 {width:g} {height:g} ;")
+                output.append(f"     RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;")
             output.append(f"    LAYER {args.pin_layer} ;")
             output.append(f"     RECT  0 {south_top:g} {width:g} {north_bottom:g} ;")
             for x0, y0, x1, y1 in strip_obstructions:
@@ -131,6 +143,11 @@ def main():
     with open(args.lef_out, "w") as lef:
         lef.write("\n".join(output))
     print(f"{len(pin_rects)} pins on {args.pin_layer}, {len(strip_obstructions)} obstructions in the pin strips")
+    for blocked in args.blocked:
+        x0, y0, x1, y1 = extent.get(blocked, (0.0, 0.0, width, height))
+        past = max(-x0, -y0, x1 - width, y1 - height)
+        if past > EPSILON:
+            print(f"{blocked} blocked {past * 1000:.0f} nm past the outline")
 
 
 if __name__ == "__main__":
