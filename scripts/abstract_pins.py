@@ -1,10 +1,4 @@
-"""Rewrites a partition's abstract so that only its pin strips stay open on the pin layer.
-
-Each blocked layer is blocked over the die and as far past its edges as the
-partition's own shapes of that layer reach, so that the top keeps its wires
-clear of them: the supply rails on the die's south and north edges and the
-grid's vias on them reach up to 23 nm past the outline.
-"""
+"""Rewrites a partition's abstract so that only its pin strips stay open on the pin layer."""
 
 import argparse
 import re
@@ -51,6 +45,8 @@ def main():
     north_bottom = height - args.strip
 
     # PINS AND OBSTRUCTIONS OF THE PIN LAYER, EXTENT OF EVERY LAYER
+    # The rails on the south and north edges and the grid's vias on them reach
+    # past the outline, so each blocked layer is blocked as far as its shapes go.
     pin_rects = {}
     obstruction_rects = []
     extent = {}

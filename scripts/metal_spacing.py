@@ -1,13 +1,4 @@
-"""Measures every gap between metal shapes of a GDS, at edges of any length, over the whole die.
-
-The smallest spacing of each routing layer in the ASAP7 design rule manual is the
-least that any two of its edges may keep, whatever their lengths: 18 nm on M1 to M3,
-whose larger spacings apply to short edges, 24 nm on M4 and M5, 32 nm on M6 and M7.
-The gaps are measured in the Euclidean metric, so that a line end, a corner and a
-notch count as much as two long facing edges. Only the drawing datatype is read,
-as metal. The layout is read whole, with its hierarchy, so a partition's shapes
-placed in the top count beside the top's own wires.
-"""
+"""Measures every gap between metal shapes of a GDS, at edges of any length, over the whole die."""
 
 import argparse
 import sys
@@ -15,7 +6,10 @@ from pathlib import Path
 
 import klayout.db as db
 
-# Layer: (GDS layer, drawing datatype, smallest spacing in nm)
+# LAYERS
+# Drawing layer and smallest spacing (nm) in the ASAP7 design rule manual. The
+# larger spacings of M1 to M3 apply to short edges, so no gap under 18 nm is legal
+# there whatever the edges' lengths.
 LAYERS = {
     "M1": (19, 0, 18),
     "M2": (20, 0, 18),
@@ -39,6 +33,8 @@ def gaps(layout, top, layer, datatype, spacing_nm, threads):
     region = db.Region(top.begin_shapes_rec(index), store)
     shapes = region.count()
     distance = int(round(spacing_nm * 1e-3 / layout.dbu))
+
+    # Euclidean, so that line ends, corners and notches count
     pairs = region.space_check(distance, False, db.Metrics.Euclidian)
     return list(pairs.each()), shapes
 
