@@ -19,7 +19,7 @@ all 16 SRAMs -40 ps     ``sram_read``: the read data leaves the macro late
                         to spare
 ============ ========== ====================================================
 
-No flop is scheduled. Realized offsets on the routed top of run 051 (flat load of
+No flop is scheduled. Realized offsets on the routed top of run 052 (flat load of
 both levels, SS, extracted parasitics); the mean of the 35,410 unscheduled core
 flops is 331 ps:
 
@@ -30,18 +30,18 @@ u_packet_buffer.g_group[0].g_half[0].u_high.u_macro -40 ps    -35 ps    yes
 u_packet_buffer.g_group[0].g_half[0].u_low.u_macro  -40 ps    -34 ps    yes
 u_packet_buffer.g_group[0].g_half[1].u_high.u_macro -40 ps    -45 ps    yes
 u_packet_buffer.g_group[0].g_half[1].u_low.u_macro  -40 ps    -47 ps    yes
-u_packet_buffer.g_group[1].g_half[0].u_high.u_macro -40 ps    -37 ps    yes
+u_packet_buffer.g_group[1].g_half[0].u_high.u_macro -40 ps    -33 ps    yes
 u_packet_buffer.g_group[1].g_half[0].u_low.u_macro  -40 ps    -33 ps    yes
-u_packet_buffer.g_group[1].g_half[1].u_high.u_macro -40 ps    -37 ps    yes
-u_packet_buffer.g_group[1].g_half[1].u_low.u_macro  -40 ps    -35 ps    yes
-u_packet_buffer.g_group[2].g_half[0].u_high.u_macro -40 ps    -35 ps    yes
-u_packet_buffer.g_group[2].g_half[0].u_low.u_macro  -40 ps    -37 ps    yes
-u_packet_buffer.g_group[2].g_half[1].u_high.u_macro -40 ps    -45 ps    yes
-u_packet_buffer.g_group[2].g_half[1].u_low.u_macro  -40 ps    -44 ps    yes
-u_packet_buffer.g_group[3].g_half[0].u_high.u_macro -40 ps    -35 ps    yes
-u_packet_buffer.g_group[3].g_half[0].u_low.u_macro  -40 ps    -34 ps    yes
-u_packet_buffer.g_group[3].g_half[1].u_high.u_macro -40 ps    -43 ps    yes
-u_packet_buffer.g_group[3].g_half[1].u_low.u_macro  -40 ps    -44 ps    yes
+u_packet_buffer.g_group[1].g_half[1].u_high.u_macro -40 ps    -48 ps    yes
+u_packet_buffer.g_group[1].g_half[1].u_low.u_macro  -40 ps    -33 ps    yes
+u_packet_buffer.g_group[2].g_half[0].u_high.u_macro -40 ps    -39 ps    yes
+u_packet_buffer.g_group[2].g_half[0].u_low.u_macro  -40 ps    -39 ps    yes
+u_packet_buffer.g_group[2].g_half[1].u_high.u_macro -40 ps    -44 ps    yes
+u_packet_buffer.g_group[2].g_half[1].u_low.u_macro  -40 ps    -43 ps    yes
+u_packet_buffer.g_group[3].g_half[0].u_high.u_macro -40 ps    -33 ps    yes
+u_packet_buffer.g_group[3].g_half[0].u_low.u_macro  -40 ps    -33 ps    yes
+u_packet_buffer.g_group[3].g_half[1].u_high.u_macro -40 ps    -41 ps    yes
+u_packet_buffer.g_group[3].g_half[1].u_low.u_macro  -40 ps    -43 ps    yes
 =================================================== ========= ========= ======
 
 The schedule was derived again from run 040's tree, whose unscheduled mean is
@@ -58,18 +58,18 @@ stage now reads the arrivals from a written SPEF before its timing ECO and puts
 delay buffers in front of the feed of each early pin, one for each delay
 stage (17.6 ps at SS) of its lead less 2 ps, rounded. In run 030 it padded
 eight pins with one or two buffers each, and every pin landed within 11 ps of
-its schedule. In run 051 every pin lands within 7 ps of it.
+its schedule. In run 052 every pin lands within 8 ps of it.
 
 Hold buffers
 ------------
 
 Hold repair at FF (and in shift) is the only user of the kit's hold-buffer
 cells. Their area as a share of each level's standard-cell area, on the routed
-layouts of run 051, counted by ``make hold-area``:
+layouts of run 052, counted by ``make hold-area``:
 
 ================== ============ ============ ====== ======
 level              hold buffers area         share  limit
 ================== ============ ============ ====== ======
 ``ingress_port``   908          59.33 um2    2.60%  8%
-``ingress_buffer`` 3,039        227.74 um2   2.23%  10%
+``ingress_buffer`` 2,777        214.57 um2   2.11%  10%
 ================== ============ ============ ====== ======

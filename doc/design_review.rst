@@ -161,9 +161,9 @@ covering runs named
        further where its earliest register would break the skew limit; buffers at the
        root of a tap's tree that drive a single buffer are taken out first. The partition's
        tree is SLVT but for its macro clock buffers (14 ps).
-     - Runs 031 to 051, ``clock-tree-routed`` and ``clock-tree-flat``: in run 051 the top's
-       flops come 285 to 342 ps after the pin, the SRAM clock pins 283 to 298 ps, the
-       partitions' flops 313 to 365 ps, with 80 ps of skew across the hierarchy, and no
+     - Runs 031 to 052, ``clock-tree-routed`` and ``clock-tree-flat``: in run 052 the top's
+       flops come 297 to 335 ps after the pin, the SRAM clock pins 283 to 299 ps, the
+       partitions' flops 311 to 366 ps, with 68 ps of skew across the hierarchy, and no
        clock pin is over 60 ps of slew at TT. Run 047's layout failed at 358 ps behind
        a tap whose tree began with two such single buffers
    * - C2
@@ -179,9 +179,9 @@ covering runs named
        band. The reset paths that ``test_mode`` opens past each MAC reset synchronizer,
        which the partition's functional view does not carry, get a delay cell at each
        partition's reset pin.
-     - Runs 031, 034, 036 to 051, ``flat-timing`` (shift, hold at FF): +7.2 ps in run 051,
-       the worst path of the whole load (a scan path from the slot arbiter into the bank
-       scheduler at the top)
+     - Runs 031, 034, 036 to 052, ``flat-timing`` (shift, hold at FF): +5.4 ps in run 052,
+       the worst path of the whole load (a scan path from the bank scheduler into the slot
+       arbiter at the top)
    * - C3
      - The top's routing depends on a few picoseconds of a partition output: with
        ``wr_valid`` 26 ps later, setup repair piled 513 buffers at the south mouth of the
@@ -194,15 +194,14 @@ covering runs named
        routes the top against a partition view whose 328 south outputs come 30 ps later.
      - Runs 032, 034 and 040 with their sensitivity runs (``make top-sensitivity``): 0.6%,
        0.7% and 0.5% of the die over capacity at global route, no routing violation. Run
-       051's: 885 of 354,482 gcells over capacity (0.25%); the detailed router reported
-       no violation, and its cleanup counted two markers that it left, where the router
-       noted two loops that it does not count
+       052's: 972 of 354,482 gcells over capacity (0.27%), no routing violation and no
+       marker left by the router's cleanup
    * - C4
      - The plan put the block at about 178,000 placed cells; at ``CLASSES`` = 5 it has
        about 194,000 placed and 210,000 routed.
      - low
      - The specification states the size per level at 5 classes, placed and routed, and
        what a class costs (314 flops per partition). Nothing was padded or cut.
-     - Run 001 (counts at 4 to 8 classes), runs 040, 044 and 051 (placed and routed counts
-       at 5 classes, 193,819 and 210,492 in run 051)
+     - Run 001 (counts at 4 to 8 classes), runs 040, 044, 051 and 052 (placed and routed
+       counts at 5 classes, 193,819 and 210,791 in run 052)
 

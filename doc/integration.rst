@@ -4,7 +4,7 @@ Integration
 ``ingress_buffer`` is delivered as a hardened block of 480 x 240 um in ASAP7, with its
 eight ``ingress_port`` partitions and sixteen ``fakeram_256x128`` macros inside. These
 notes give what chip integration needs to place and connect it. Each figure names the
-run it comes from. Run 051 is the closing run, in which both levels passed sign-off and
+run it comes from. Run 052 is the closing run, in which both levels passed sign-off and
 every own check, and its layout is the delivered one. Ports and registers are defined in
 the Interface note and the design's reasons in the Specification.
 
@@ -25,7 +25,7 @@ signal layers       M1 to M7 (routing from M2)
 supply layers       M9 mesh over the whole outline, M8 mesh outside the partitions, M9
                     straps as supply pins
 partitions          ``u_port_N`` at (3.024 + 60N, 160.11) um, 54 x 72.63 um, N
-                    (run 051)
+                    (run 052)
 packet buffer       16 macros of 16.72 x 84 um in upright pairs from y 54 um, five
                     pairs west of the keep-out and three east
 =================== ==================================================================
@@ -37,7 +37,7 @@ Floorplan), 83 x 83 um centred at (288, 96). The layout keeps a box 0.5 um large
 side clear of cells and of M1 to M6, from x 246 to 330 um and y 54 to 138 um. The macro
 pair to its west stands flush against it, so no gap is left between them.
 
-Over the keep-out the block runs M7 signal wires (44 nets in run 051) and its M8 and M9
+Over the keep-out the block runs M7 signal wires (32 nets in run 052) and its M8 and M9
 mesh. The block surrounds
 the keep-out on M1 to M6 and reserves nothing for the monitor's own supply or signals.
 
@@ -49,7 +49,7 @@ south edges and an 84 x 24 nm shape on M4 on the west edge. They are placed by
 ``flow/ingress_buffer/floorplan.tcl`` (section PINS), which confines each group to a
 stretch of its edge and leaves the order within that stretch to the pin placer. The bits
 of a bus are therefore not in index order. The tables give the stretches in the routed
-layout of run 051, and the exact place of each pin is in that layout's DEF.
+layout of run 052, and the exact place of each pin is in that layout's DEF.
 
 North edge, M5. The pins of MAC port ``N`` stand over ``u_port_N``. Of the 1,168 MAC
 pins 1,160 lie straight above the partition pin that they feed and the others within
@@ -132,11 +132,13 @@ West edge, M4, north to south.
 The partition has its pins on M5 along its north and south edges, placed clear of its
 own M5 straps by ``flow/ingress_port_floorplan.tcl`` (section PINS). M4 and M6 are kept
 out of a 0.5 um strip along both edges, so that the top reaches the pins on M5 alone.
-In run 051 the MAC ports and ``pfc_xoff`` are on the north edge (x 2.32 to 50.51 um,
+In run 052 the MAC ports and ``pfc_xoff`` are on the north edge (x 2.32 to 50.51 um,
 ``mac_rx_clk`` at 48.30), and the core-side ports on the south edge (x 1.45 to 52.52 um,
 ``core_clk`` at 21.90 and ``core_rst_n`` at 42.06). The north pins stand at least
 0.192 um (four M5 tracks) apart. At two tracks the top's route left M4 markers between
-neighbouring pins. Its supply pins are its M6 straps.
+neighbouring pins. Its supply pins are its M6 straps. Its rows fill the die, so its
+edge rails and their via stacks reach past the outline (9 nm on M1 and M2, 17 nm on M3,
+12 nm on M4, 23 nm on M5), and its abstract blocks each layer as far as they reach.
 
 Supplies
 --------
@@ -162,7 +164,7 @@ pad         16 um, feeding each M9 strap of its net under it (two per pad) at ei
             2 um apart
 =========== =================================================================================
 
-The two northern rows lie over the partition row (y 160.11 to 232.74 um in run 051), so
+The two northern rows lie over the partition row (y 160.11 to 232.74 um in run 052), so
 that each partition has two bumps of each net over it. We count the drop from these
 points, so the chip's bumps or redistribution must feed the M9 straps at least as
 densely for the figures below to hold. Any drop above M9 is outside the block's budget.
@@ -175,14 +177,14 @@ level                  share  drop, VDD / VSS   power it rests on
 ====================== ====== ================= ==============================================
 partition grid         0.5%   0.40% / 0.50%     16.9 mW per partition (its sign-off figure),
                                                 with 0.8 mW per FIFO macro
-top grid and mesh      1.5%   1.07% (7.49 mV)   258.5 mW for the block on the bench's
+top grid and mesh      1.5%   1.02% (7.16 mV)   258.3 mW for the block on the bench's
                               / 1.22% (8.52 mV) workload at TT (sign-off), with 16.9 mW per
                                                 partition and 3.5 mW per SRAM
 ====================== ====== ================= ==============================================
 
-Both rows are from run 051. The partition's VSS drop is 0.495%, at a FIFO macro's clock
-buffer (7.29, 57.24). The top's worst drop lies on VDD at a leaf clock buffer of the spine
-(174.5, 65.1) and on VSS inside ``u_port_1`` (90.0, 192.3).
+Both rows are from run 052. The partition's VSS drop is 0.495%, at a FIFO macro's clock
+buffer (7.29, 57.24). The top's worst drop lies on VDD inside ``u_port_0`` (30.0, 192.5)
+and on VSS inside ``u_port_1`` (90.0, 192.3).
 
 Clocks
 ------
@@ -193,7 +195,7 @@ trunk of strong buffers to the band under the partitions, where four nodes carry
 partitions' core pins, and to taps along the band and the spine, below which the tree
 builder's trees reach the registers. Clock gates stand among the registers that they
 drive. Insertion is measured at SS from the pin to the flops, on the routed top with
-extracted parasitics and both levels loaded flat (run 051):
+extracted parasitics and both levels loaded flat (run 052):
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +208,9 @@ extracted parasitics and both levels loaded flat (run 051):
    * - ``core_clk``
      - south, x 240.73 um
      - 0.94118 ns
-     - 285 to 342 ps at the top's flops (mean 313), 283 to 298 ps at the SRAM clock pins,
-       313 to 365 ps at the partitions' flops (mean 337); the partitions' pins 195 to
-       231 ps (routed top with the partition's slow view)
+     - 297 to 335 ps at the top's flops (mean 315), 283 to 299 ps at the SRAM clock pins,
+       311 to 366 ps at the partitions' flops (mean 337); the partitions' pins 184 to
+       225 ps (the clock tree stage's placement estimate)
    * - ``macN_rx_clk``
      - north, over ``u_port_N``
      - 2.5597 ns
@@ -216,17 +218,17 @@ extracted parasitics and both levels loaded flat (run 051):
    * - ``apb_clk``
      - west, y 234.78 um
      - 10 ns
-     - 181 to 182 ps at the top's APB flops (routed top, the project's clock check)
+     - 193 to 195 ps at the top's APB flops (routed top, the project's clock check)
    * - ``scan_clk``
      - west, y 224.03 um
      - 10 ns
      - ``shift`` and ``capture`` only
 
-Core-clock skew is 80 ps over the 35,410 unscheduled core flops of both levels, against
+Core-clock skew is 68 ps over the 35,410 unscheduled core flops of both levels, against
 100 ps, and MAC-clock skew is 6 ps, against 80 ps. The top's flops and the SRAM clock pins
-come at most 342 ps after the pin, against the Specification's 350 ps.
+come at most 335 ps after the pin, against the Specification's 350 ps.
 
-The partition's timing views (run 051) give its own insertion from its clock pins to its
+The partition's timing views (run 052) give its own insertion from its clock pins to its
 flops. At 40 ps of input slew, for the rising edge, minimum and maximum:
 
 ================ ============= ============= =============
@@ -242,31 +244,31 @@ each clock at the block's registers, not from its pin. The block was timed with 
 constraints of each corner write each port delay from the reference register whose
 clock arrival stands nearest that corner's mean; the files ``*.arrivals.txt`` of the
 hand-off name the register of each clock, mode and corner. On the routed top of run
-051, with the sign-off's extraction, the means from the clock pin are:
+052, with the sign-off's extraction, the means from the clock pin are:
 
 =============== =========== ======= ======= =======
 clock           mode        SS      TT      FF
 =============== =========== ======= ======= =======
-``core_clk``    ``func``    288 ps  230 ps  199 ps
-``apb_clk``     ``func``    167 ps  127 ps  106 ps
-``scan_clk``    test modes  550 ps  440 ps  383 ps
+``core_clk``    ``func``    291 ps  231 ps  200 ps
+``apb_clk``     ``func``    180 ps  137 ps  115 ps
+``scan_clk``    test modes  548 ps  437 ps  380 ps
 =============== =========== ======= ======= =======
 
 The MAC ports of the top count from their MAC clock's pin, since the top has no register
 on a MAC clock. The partition's ports count from its own registers: 122, 93 and 79 ps
 after its ``core_clk`` pin at SS, TT and FF, and 86, 66 and 55 ps after ``mac_rx_clk``
-(run 051).
+(run 052).
 
 A timer reads a port delay given against a reference register at that register's clock
 arrival. For the setup check of an output the sign-off counts from the register's late
 arrival, and the hand-off's load test from its early arrival with the credit for the
 clock path that the two registers share, which is up to 13 ps tighter where an output
-is the worst path of the partition and 17 ps at the top (run 051;
-``flow/handoff_differences.txt``).
+is the worst path of the partition (run 052; ``flow/handoff_differences.txt``). At the top
+no output is the worst path in any session.
 
 The only scheduled offsets are at the 16 SRAM clock pins, 40 ps before the mean of the
-unscheduled core flops, for the read data (Clock schedule). In run 051 they landed 33 to
-47 ps early. No offset reaches the block's pins.
+unscheduled core flops, for the read data (Clock schedule). In run 052 they landed 33 to
+48 ps early. No offset reaches the block's pins.
 
 Resets
 ------
@@ -321,7 +323,7 @@ The block has full scan with muxed-D flops (``SDFH``) on 60 chains, stitched by 
 in the layout, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``. In shift ``test_mode``
 and ``scan_en`` are high and every flop is clocked by ``scan_clk``. ``scan_en`` drives all
 38,007 scan flops and the test enable of every clock gate. The SRAM and FIFO macros are
-not on the chains. Chain lengths in the routed netlists of run 051:
+not on the chains. Chain lengths in the routed netlists of run 052:
 
 =================== ============================== =============== ==========================
 chains              flops of                       clock in func   flops per chain
@@ -341,7 +343,7 @@ The capture cycle (``test_mode`` high, ``scan_en`` low, every clock mux passing
 mode's period, uncertainties and tester shares. It excludes no path: the Gray pointers,
 the FIFO's reset handshake, the MAC reset past its synchronizer and the bridge's
 handshake and held data are timed from one ``scan_clk`` edge to the next, and all meet
-hold at FF (figures in the README, run 051). Pattern generation therefore need not mask
+hold at FF (figures in the README, run 052). Pattern generation therefore need not mask
 any flop for timing; a capture may launch and capture across the former clock domains
 in the same pulse.
 
@@ -359,19 +361,20 @@ after the arrival at ``core_clk``.
   test clock from that trunk's tap, so the two paths share everything but the last tap
   to each pin.
 
-On the routed top of run 051 the MAC pin comes 30 to 36 ps after the core pin at SS and
+On the routed top of run 052 the MAC pin comes 30 to 36 ps after the core pin at SS and
 20 to 24 ps after it at FF, within the budget at both corners, since both pins take the
 same trunk up to the band. The tester's reference is the mean arrival of ``scan_clk`` at
 all registers, which the core flops set, so the partition's MAC inputs count from its
 core pin in shift. In ``test_mode`` each MAC reset pin reaches the MAC-side flops past its
 synchronizer. The partition's functional timing view has no arc for that path, and its
 shift and capture views have (see Hand-off views). A delay cell at each partition's
-reset pin keeps that path's hold, and ``u_port_0`` and ``u_port_1`` have two. The
-second was added on the finished layout (run 051), where the top timed with the
-partition's shift view kept only 5.4 and 2.0 ps of hold at FF at ``u_port_0`` and
-``u_port_1``, less than the stage's 8 ps margin, counted from the tester's reference at
-the top's own registers. With the second cells the eight pins meet hold in shift at FF
-by 16.6 to 37.8 ps.
+reset pin keeps that path's hold, and six partitions have more. The further cells are
+added on the finished layout by the pads stage (run 052), where the top timed with the
+partition's shift view kept -18.5 to +1.1 ps of hold at FF at ``u_port_0`` to
+``u_port_3``, ``u_port_6`` and ``u_port_7``, less than the stage's 8 ps margin, counted
+from the tester's reference at the top's own registers; ``u_port_1`` took two further
+cells and the other five one each. With them the eight pins meet hold in shift at FF by
+11.2 to 35.8 ps.
 
 PFC status
 ----------
@@ -460,9 +463,9 @@ and corner (``load_test_table.rst`` in the hand-off). A difference of more than 
 fails the hand-off unless ``flow/handoff_differences.txt`` gives its cause, naming the
 start or end of the worst path. In ``shift`` and ``capture`` the load test reads the
 partition's view of the mode, whose MAC reset arc past the synchronizer the sign-off's
-functional view lacks, so its worst top setup path there is ``mac0_rx_rst_n`` into
-``u_port_0`` (+5,767 ps at SS against the sign-off's +5,859 ps, run 051), and its worst
-hold path at FF is ``mac7_rx_rst_n`` into ``u_port_7`` (+5.1 ps against +7.2 ps). Six more
+functional view lacks, so its worst top setup path there is ``mac1_rx_rst_n`` into
+``u_port_1`` (+5,686 ps at SS against the sign-off's +5,914 ps, run 052); its worst hold
+at FF is that of the sign-off (+5.3 ps). Six more
 sessions link both delivered netlists flat, with both SPEFs, the top's constraints and
 then the flat ones, for every mode at SS and FF, and list each endpoint of a path
 between two clocks with what bounds it. In ``func`` each such endpoint must be bounded

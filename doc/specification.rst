@@ -261,14 +261,15 @@ to the spine taps, and the partition tree takes about half of the latency.
 
 The aim is a means, and the limits above are the requirement. As built, the trunk runs
 from the clock mux at the south edge 140 um north to the band under the partitions and
-reaches their core pins about 195 to 231 ps after the clock pin at SS, through the mux's
+reaches their core pins about 184 to 225 ps after the clock pin at SS (the clock tree
+stage's estimate, run 052), through the mux's
 gates, three buffer levels of 30 to 38 ps each and up to 340 um of wire, and the
 partition's own tree adds 128 to 142 ps on its routed layout. The partitions' flops
-therefore come at 313 to 365 ps (run 051). The top's taps are padded toward the latest partition, but no further than
+therefore come at 311 to 366 ps (run 052). The top's taps are padded toward the latest partition, but no further than
 318 ps on placement estimates, and the spine's taps 22 ps less, for the wire that
 routing adds along the spine. Clock gates stand among the registers that they drive.
-On the routed top the top's flops come at 285 to 342 ps and the skew over the 35,410
-unscheduled flops of both levels is 80 ps (run 051).
+On the routed top the top's flops come at 297 to 335 ps and the skew over the 35,410
+unscheduled flops of both levels is 68 ps (run 052).
 
 Scheduled offsets are limited to the SRAM clock pins and the group registers next to
 them. At the top they are early only, from -30 to -150 ps. A late macro clock would break
@@ -562,21 +563,21 @@ about 210,000 once the clock trees, hold repair and the timing repair on the rou
 layout have added their buffers. A cell is counted here as a standard-cell instance in the
 layout's DEF, without fill and tap cells (the layouts hold no decap cells) and without
 macros, and each partition counts once per copy. Placed counts are after detailed
-placement and routed counts from the finished layouts, both of run 051 of the run
+placement and routed counts from the finished layouts, both of run 052 of the run
 records.
 
 ======================== ========= ========= ======== ==============================================
 level                    placed    routed    flops    standard-cell area, routed
 ======================== ========= ========= ======== ==============================================
 ``ingress_port``         15,025    16,078    3,580    2,285 um2, plus 306 um2 of FIFO macros
-``ingress_buffer`` own   73,619    81,868    9,367    10,194 um2, plus 22,470 um2 of buffer macros
-block, 8 partitions      193,819   210,492   38,007   28,477 um2, plus 24,922 um2 of macros
+``ingress_buffer`` own   73,619    82,167    9,367    10,182 um2, plus 22,470 um2 of buffer macros
+block, 8 partitions      193,819   210,791   38,007   28,465 um2, plus 24,922 um2 of macros
 ======================== ========= ========= ======== ==============================================
 
 The top's largest own items are the metadata array (4,096 flops), the lane and group write
 registers (about 2,100), the descriptor FIFOs (about 960) and the read path (about 650).
 More than half of the top's own routed cells are buffers and inverters, the repeaters,
-the clock tree and 3,039 hold buffers among them (run 051). The top is far above the 18,000
+the clock tree and 2,777 hold buffers among them (run 052). The top is far above the 18,000
 cells first asked for because of the metadata decode and read select, the write lanes,
 the repeaters on the wide buses and the SRAM hold buffers (design review, R9).
 

@@ -11,60 +11,65 @@ configured over APB.
 
 ![Routed top level: eight partitions along the north edge, sixteen SRAMs in upright pairs around the keep-out, the spine along the south](doc/ingress_buffer.png)
 
-The picture is the routed top of run 051 without its wires, drawn by
+The picture is the routed top of run 052 without its wires, drawn by
 `make top-readme-image`.
 
 ## Targets and results
 
-The layout of run 051, built from commit `5341dad`, is signed off with `--record`
+The layout of run 052, built from commit `5988129`, is signed off with `--record`
 at both levels (**SIGNOFF PASS** at the partition, 28 passed, and at the top,
 30 passed), checked with every own check and handed off; the commits after it
-add the run's record and the documents. Its RTL mends a carve fault: a `BASE` write
-while a carve change was pending joined that change, and the class could then write
-over another port's unread cells (bench item `carve_next`, which fails on the RTL
-before commit `a573245`). Both levels were laid out again for it. This layout has
-not been signed off with `--release`: the last release run is that of release
-1.0.2 (commit `5ed351b`, run 045), which lacks the mend. Releases 1.0.2, 1.0.1
-(`bc2369f`) and 1.0 (`f1d1fb4`) stay buildable from their commits. Figures come
-from run 051 unless another run is named (the run table is `runs/README.rst`).
+add the run's record and the documents. The partition's abstract now blocks each
+layer as far past the outline as the partition's own shapes reach (its edge rails
+and their via stacks, up to 23 nm), since the top's router had left two M3 line ends
+14 nm from them, which the sign-off's DRC did not see; the own check
+`metal-spacing` now measures every gap of both GDS files. The RTL is that of run
+051; bench item `fifo_join` is new. This layout has not been signed off with
+`--release`: the last release run is that of release 1.0.2 (commit `5ed351b`,
+run 045), which lacks the carve mend of commit `a573245` and the abstract.
+Releases 1.0.2, 1.0.1 (`bc2369f`) and 1.0 (`f1d1fb4`) stay buildable from their
+commits. Figures come from run 052 unless another run is named (the run table is
+`runs/README.rst`); the partition's layout and figures are those of run 051.
 Figures that involve the SRAM or FIFO macros rest on their typical-only views and
 are estimates: power, IR drop and the timing of paths into and out of the macros.
 
 | target | required | measured | run |
 |---|---|---|---|
-| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | 051, bench `+test=workload` |
-| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | 051, bench `+test=workload` |
-| cells lost to bank conflicts or FIFO overflow | 0 | 0 | 051, bench `+test=workload` |
-| calendar grant to cell at the south edge | at most 6 cycles | 6 | 051, bench `+test=workload` |
-| die outline, top / partition | at most 115,200 / 3,966 um2 | 480 x 240 um / 54 x 72.63 um (3,922 um2) | 051 |
-| setup, partition, SS, func / shift / capture (sign-off) | met | +41.5 ps / +2,596 ps / +2,596 ps | 051 |
-| hold, partition, FF, func / shift / capture (sign-off) | met | +8.8 ps / +8.8 ps / +8.8 ps | 051 |
-| setup, top, SS, func / shift / capture (sign-off) | met | +64.1 ps / +5,859 ps / +5,859 ps | 051 |
-| hold, top, FF, func / shift / capture (sign-off) | met | +7.2 ps / +7.2 ps / +7.2 ps | 051 |
-| setup and hold, flat across the hierarchy, func | met | +11.9 ps setup SS, +7.2 ps hold FF | 051, `flat-timing` |
-| setup and hold, flat across the hierarchy, shift | met | setup met (+5.74 ns), +7.2 ps hold FF | 051, `flat-timing` |
-| capture cycle (`test_mode` high, `scan_en` low), setup SS / hold FF, partition / top / flat | met | +2,596 ps / +8.8 ps; +5,859 ps / +7.2 ps; +5,737.8 ps / +7.2 ps | 051, sign-off and `flat-timing` |
-| flat load of the delivered files (both netlists and SPEFs, the top's and the flat constraints), func | met, every crossing in the partitions bounded | +20.8 ps setup SS, +7.2 ps hold FF; 120 of 120 crossing endpoints bounded | 051, `make handoff` |
-| MAC reset pins in shift and capture at FF, top with the partition's test views | met | +16.6 to +37.8 ps (second pads at `u_port_0` and `u_port_1`) | 051, pads stage |
-| hand-off load test: 18 sessions (2 levels, 3 modes, SS / TT / FF) from the delivered files | within 2 ps of the sign-off, or the cause written | every hold within 2 ps but the top's in shift and capture at FF, 2.1 ps tighter where the MAC reset arc of the partition's test view is worst; the top's func setup within 2 ps; the partition's setup 5 to 13 ps tighter where an output is worst, the top's shift and capture setup 47 to 91 ps tighter where the MAC reset arc is worst and 17 ps where a scan output is; causes written | 051, `make handoff` |
-| scan-clock budget between a partition's clock pins, shift | at most 50 ps either way | MAC pin 30 to 36 ps after the core pin at SS, 20 to 24 ps at FF | 051, finishing stage |
-| core-clock insertion, top flops / SRAM clock pins | at most 350 ps | 285 / 313 / 342 ps; SRAMs 283 to 298 ps | 051, `clock-tree-flat` |
-| core-clock insertion, partition flops | at most 600 ps | 313 / 337 / 365 ps | 051, `clock-tree-flat` |
-| core-clock skew across the hierarchy | at most 100 ps | 80 ps over 35,410 unscheduled flops | 051, `clock-tree-flat` |
-| scheduled clock offsets (SRAMs, -40 ps) | -30 to -150 ps, within 15 ps of schedule | 16 of 16 within, -33 to -47 ps | 051, `clock-tree-flat` |
-| MAC-clock insertion and skew | at most 600 ps, 80 ps | 129 to 148 ps, 6 ps | 051, `clock-tree-flat` |
-| clock-pin slew at TT, top | at most 60 ps | 43.5 ps, 0 of 9,367 pins over, in every mode | 051, `clocks` |
-| hold-buffer area, partition / top, FF | under 8% / 10% | 2.60% / 2.23% | 051, `hold-area` |
-| SLVT share of cells, partition / top | at most 25% | 4.6% / 23.9% | 051, `slvt-share` |
-| scan: chains flushed through the routed netlists | every chain | 6 of 6 in the partition, 60 of 60 at the top | 051, `scan-shift-routed` |
-| four-state reset, control outputs known | every cycle | 400 of 400 cycles | 051, `reset-xcheck` |
-| static IR drop, partition / top share | 0.5% / 1.5% | 0.40% VDD, 0.50% VSS (0.495%) in the partition; 1.07% VDD, 1.22% VSS at the top (estimates) | 051 |
-| routing violations, partition / top | 0 | 0 / 0 (no violation, open or short) | 051 |
-| global route with the partition's south outputs 30 ps later | under 1% over capacity, no violation | 885 of 354,482 gcells over capacity (0.25%); the detailed router reports no violation, and its cleanup left two markers (see the run's record) | 051, `make top-sensitivity` |
-| power, top, bench workload at TT (sign-off) | no limit | 258.5 mW (estimate) | 051 |
-| DRC, LVS, equivalence, both levels | no error | pass | 051 |
-| mutants, top / partition | bars of the limits | 30 of 30 and 16 of 20 / 29 of 30 and 19 of 20 | 051 |
-| line and branch coverage, both levels | at least 90% | 99.2% / 98.2% at the partition, 99.0% / 97.9% at the top | 051 |
+| reads per 1,000 core cycles, full-rate workload | at least 1,000 | 1,000 | 052, bench `+test=workload` |
+| writes per 1,000 core cycles, same window | at least 1,470 | 1,576 | 052, bench `+test=workload` |
+| cells lost to bank conflicts or FIFO overflow | 0 | 0 | 052, bench `+test=workload` |
+| calendar grant to cell at the south edge | at most 6 cycles | 6 | 052, bench `+test=workload` |
+| a port with a descriptor at the top is eligible: cells of a lone port's last frame, landing in a draining FIFO, all leave | every trial | 140 of 140 trials | 052, bench `+test=fifo_join` |
+| die outline, top / partition | at most 115,200 / 3,966 um2 | 480 x 240 um / 54 x 72.63 um (3,922 um2) | 052 |
+| setup, partition, SS, func / shift / capture (sign-off) | met | +41.5 ps / +2,596 ps / +2,596 ps | 052 |
+| hold, partition, FF, func / shift / capture (sign-off) | met | +8.8 ps / +8.8 ps / +8.8 ps | 052 |
+| setup, top, SS, func / shift / capture (sign-off) | met | +43.2 ps / +5,914 ps / +5,914 ps | 052 |
+| hold, top, FF, func / shift / capture (sign-off) | met | +5.3 ps / +5.3 ps / +5.3 ps | 052 |
+| setup and hold, flat across the hierarchy, func | met | +11.9 ps setup SS, +5.4 ps hold FF | 052, `flat-timing` |
+| setup and hold, flat across the hierarchy, shift | met | setup met (+5.66 ns), +5.4 ps hold FF | 052, `flat-timing` |
+| capture cycle (`test_mode` high, `scan_en` low), setup SS / hold FF, partition / top / flat | met | +2,596 ps / +8.8 ps; +5,914 ps / +5.3 ps; +5,661.4 ps / +5.4 ps | 052, sign-off and `flat-timing` |
+| flat load of the delivered files (both netlists and SPEFs, the top's and the flat constraints), func | met, every crossing in the partitions bounded | +20.8 ps setup SS, +5.3 ps hold FF; 120 of 120 crossing endpoints bounded | 052, `make handoff` |
+| MAC reset pins in shift and capture at FF, top with the partition's test views | met | +11.2 to +35.8 ps (second pads at `u_port_0`, `u_port_2`, `u_port_3`, `u_port_6` and `u_port_7`, three at `u_port_1`) | 052, pads stage |
+| hand-off load test: 18 sessions (2 levels, 3 modes, SS / TT / FF) from the delivered files | within 2 ps of the sign-off, or the cause written | every hold within 2 ps; the top's func setup within 2 ps; the partition's setup 5 to 13 ps tighter where an output is worst, the top's shift and capture setup 58 to 227 ps tighter where the MAC reset arc of the partition's test view is worst (`mac1_rx_rst_n` into `u_port_1`); causes written | 052, `make handoff` |
+| scan-clock budget between a partition's clock pins, shift | at most 50 ps either way | MAC pin 30 to 36 ps after the core pin at SS, 20 to 24 ps at FF | 052, finishing stage |
+| core-clock insertion, top flops / SRAM clock pins | at most 350 ps | 297 / 315 / 335 ps; SRAMs 283 to 299 ps | 052, `clock-tree-flat` |
+| core-clock insertion, partition flops | at most 600 ps | 311 / 337 / 366 ps | 052, `clock-tree-flat` |
+| core-clock skew across the hierarchy | at most 100 ps | 68 ps over 35,410 unscheduled flops | 052, `clock-tree-flat` |
+| scheduled clock offsets (SRAMs, -40 ps) | -30 to -150 ps, within 15 ps of schedule | 16 of 16 within, -33 to -48 ps | 052, `clock-tree-flat` |
+| MAC-clock insertion and skew | at most 600 ps, 80 ps | 129 to 148 ps, 6 ps | 052, `clock-tree-flat` |
+| clock-pin slew at TT, top | at most 60 ps | 48.2 ps, 0 of 9,367 pins over, in every mode | 052, `clocks` |
+| hold-buffer area, partition / top, FF | under 8% / 10% | 2.60% / 2.11% | 052, `hold-area` |
+| SLVT share of cells, partition / top | at most 25% | 4.6% / 24.6% | 052, `slvt-share` |
+| scan: chains flushed through the routed netlists | every chain | 6 of 6 in the partition, 60 of 60 at the top | 052, `scan-shift-routed` |
+| four-state reset, control outputs known | every cycle | 400 of 400 cycles | 052, `reset-xcheck` |
+| static IR drop, partition / top share | 0.5% / 1.5% | 0.40% VDD, 0.50% VSS (0.495%) in the partition; 1.02% VDD, 1.22% VSS at the top (estimates) | 052 |
+| routing violations, partition / top | 0 | 0 / 0 (no violation, open or short) | 052 |
+| metal gaps below each layer's smallest spacing, M1 to M7, whole die, any edge length, partition / top | none | none / none | 052, `metal-spacing` |
+| global route with the partition's south outputs 30 ps later | under 1% over capacity, no violation | 972 of 354,482 gcells over capacity (0.27%), no violation | 052, `make top-sensitivity` |
+| power, top, bench workload at TT (sign-off) | no limit | 258.3 mW (estimate) | 052 |
+| DRC, LVS, equivalence, both levels | no error | pass | 052 |
+| mutants, top / partition | bars of the limits | 30 of 30 and 16 of 20 / 29 of 30 and 19 of 20 | 052 |
+| line and branch coverage, both levels | at least 90% | 99.2% / 98.2% at the partition, 99.0% / 97.9% at the top | 052 |
 
 ## What is closed and what is open
 
@@ -81,14 +86,16 @@ Closed:
   wrote as a pair, and a pending change keeps the pair that its `LIMIT` write
   completed, whatever `BASE` is written meanwhile (bench items `reset_mac_words`,
   `carve_pair` and `carve_next`, which fail on the RTL before commits `2ba1be2`
-  and `a573245`), and `carve_wrap` moves every carve of `u_port_0`;
+  and `a573245`), and `carve_wrap` moves every carve of `u_port_0`; `fifo_join`
+  lands a lone port's last descriptors in its draining FIFO at every depth, and
+  fails on a slot arbiter that marks such a port empty (`make bench-fails`);
 - both levels from RTL to GDS and views: **SIGNOFF PASS** at the partition and at
-  the top with `--record` (run 051), in the modes `func`, `shift` and `capture`,
+  the top with `--record` (run 052), in the modes `func`, `shift` and `capture`,
   with the locked die outlines, and every own check on the routed layouts (clock
   insertion, skew and offsets across the hierarchy, flat timing in all three modes
   with the partitions' crossing bounds and the FIFO macro derate, hold-buffer area,
   SLVT share, scan shift through every chain, the four-state reset, the floorplan
-  rules);
+  rules, every metal gap of both GDS files);
 - the capture cycle, timed at both levels and flat with no path excluded;
 - timing views of both levels for `func`, `shift` and `capture` at SS, TT and FF,
   each written in a session of its own, and the MAC reset pins closed against the
@@ -96,16 +103,24 @@ Closed:
 - `make handoff`: views of both levels by mode and corner, flat constraints of the
   top by mode and corner, a manifest that says which view serves which analysis, and
   a load test of every level, mode and corner from the delivered files against the
-  sign-off, with a flat load of both netlists in every mode (run 051).
+  sign-off, with a flat load of both netlists in every mode (run 052).
 
 Open: nothing in `signoff/pending`. Noted in the records:
 
-- Run 051 was signed off with `--record` in the working tree, not with `--release`
+- Run 052 was signed off with `--record` in the working tree, not with `--release`
   from a clean clone; the last release run is run 045 (release 1.0.2).
-- The sensitivity run (the partition's south outputs 30 ps later) routed with 0.25%
-  of the gcells over capacity and no violation in the detailed router's report,
-  but the router's cleanup counted two markers that it left, where the router
-  noted two loops that it does not count; they were not looked at further.
+- The sign-off's DRC runs the flow's deck on 240 of the top's 1,200 windows and 36
+  of the partition's 48, and that deck's M3.S.1 leaves out polygons with an edge
+  of 36 nm or less, so it passed two M3 line ends 14 nm apart (commit `2de8e7f`).
+  `metal-spacing` stands in for the gaps of the routing layers over the whole die;
+  it reads no cut layer and no front-end layer, and the rules that depend on edge
+  lengths (25 to 31 nm for short edges on M1 to M3) are not measured. No pending row
+  is written for it, since the sign-off's DRC passes.
+- The top's SLVT share is 24.6% against 25%, up from 23.9% in run 051.
+- The arrival of the core clock at the partitions' pins on the routed top was not
+  measured in run 052 (a timer session for it crashed); the documents give the clock
+  tree stage's estimate of 184 to 225 ps. The flops behind those pins are measured
+  (`clock-tree-flat`).
 - The partition's VSS drop is 0.495% against 0.5%, at a FIFO macro's clock buffer
   (7.29, 57.24); run 049's partition failed at 0.55% before the rows and the
   macros' grid were changed beside the macros (the record of runs 046 to 051).
@@ -117,11 +132,11 @@ Open: nothing in `signoff/pending`. Noted in the records:
 - `flat-timing` reads the layout flow's extraction; its func setup at SS is
   +11.9 ps, inside `u_port_0`, where the partition's own sign-off reads +46.2 ps
   for its internal paths. The hand-off's flat load, with the sign-off's
-  extraction of both levels, reads +20.8 / +7.2 ps in `func` (run 051).
+  extraction of both levels, reads +20.8 / +5.3 ps in `func` (run 052).
 - The router leaves loops on M1 at leaf clock nets, which it does not count as
   violations; the sign-off's routing, DRC and LVS checks pass (run 040's record;
   not looked for again).
-- No ECO script or metal patch of an earlier layout was retired in run 051: the
+- No ECO script or metal patch of an earlier layout was retired in run 052: the
   pads stage and the finishing stage's slew and timing rounds run in the flow.
 
 No limit in the locked files was found to misstate the requirements.
@@ -143,12 +158,12 @@ inside one clock:
 | top | held APB address, data and write, and the held response | one core period, no hold | sampled only after the handshake has passed its synchronizer |
 | top | APB half's reset into the core half's synchronizer | one core period, no hold | reset handshake of the bridge |
 
-The sign-off counts 17 exceptions at the partition and 24 at the top (run 051).
+The sign-off counts 17 exceptions at the partition and 24 at the top (run 052).
 The flat constraints of the top (`constraints/ingress_buffer.MODE.flat.sdc`)
 repeat the partition's crossing bounds for every copy and add no exception of
 their own. There is no `tool:` row: the sign-off command served every check.
 
-Surviving mutants, with the numbers that run 051 gives them. Each was looked at;
+Surviving mutants, with the numbers that run 052 gives them. Each was looked at;
 none has a test that could catch it, for the reason given, which is an argument
 and not a proof (the sign-off's own proof of 110 ran out of time).
 
@@ -169,7 +184,7 @@ that the partition's mutants change.
 
 The planned size of about 178,000 placed cells is corrected in the
 specification (section Sizes and margins, design review C4): at `CLASSES` = 5 the
-block has 193,819 placed and 210,492 routed standard cells (run 051), of which
+block has 193,819 placed and 210,791 routed standard cells (run 052), of which
 15,025 and 16,078 per partition. Nothing was padded or cut to reach a size.
 
 ## Using the repository
@@ -199,10 +214,10 @@ the routed layouts (`make checks-routed`, described in
 sign-off command. The top's flow ends with the pads stage (`make top-pads`), an
 ECO on the finished database, and the sign-off's `frozen` check compares the
 result with the finishing stage's. On this machine (15 cores) the partition's flow
-takes about two minutes and its sign-off 16 minutes, the top's flow about ten
-minutes on eight threads, synthesis included, and its sign-off about 110 minutes,
+takes about two minutes and its sign-off 14 minutes, the top's flow about eight
+minutes on eight threads, synthesis included, and its sign-off about 100 minutes,
 in which its timing takes nine sessions and an audit of each mode one after
-another, and the own checks 17 minutes, the three side by side (run 051).
+another, and the own checks 22 minutes, the three side by side (run 052).
 `make top-sensitivity` routes the top in
 `build/sensitivity` against a partition view whose south outputs come 30 ps
 later (`LATE_OUTPUTS_PS`). `make handoff`, after `make signoff`, writes the
