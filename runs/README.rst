@@ -76,4 +76,6 @@ run  level          stage reached  CLASSES  WNS (ps)  TNS (ps) hold     overflow
 051  ingress_buffer sign-off       5        +64.1     0        +7.2     n/a      0     n/a       SIGNOFF PASS, recorded; own checks pass
 052  ingress_port   sign-off       5        +41.5     0        +8.8     0        0     2,285     SIGNOFF PASS: abstract past the outline
 052  ingress_buffer sign-off       5        +43.2     0        +5.3     n/a      0     n/a       SIGNOFF PASS; no M3 gap at partition edges
+053  ingress_port   sign-off       5        +41.5     0        +8.8     0        0     2,285     SIGNOFF PASS, release 1.0.3
+053  ingress_buffer sign-off       5        +43.2     0        +5.3     n/a      0     n/a       SIGNOFF PASS, release 1.0.3; own checks pass
 ==== ============== ============== ======== ========= ======== ======== ======== ===== ========= ==========================================

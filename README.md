@@ -16,20 +16,20 @@ The picture is the routed top of run 052 without its wires, drawn by
 
 ## Targets and results
 
-The layout of run 052, built from commit `5988129`, is signed off with `--record`
-at both levels (**SIGNOFF PASS** at the partition, 28 passed, and at the top,
-30 passed), checked with every own check and handed off; the commits after it
-add the run's record and the documents. The partition's abstract now blocks each
-layer as far past the outline as the partition's own shapes reach (its edge rails
-and their via stacks, up to 23 nm), since the top's router had left two M3 line ends
-14 nm from them, which the sign-off's DRC did not see; the own check
-`metal-spacing` now measures every gap of both GDS files. The RTL is that of run
-051; bench item `fifo_join` is new. This layout has not been signed off with
-`--release`: the last release run is that of release 1.0.2 (commit `5ed351b`,
-run 045), which lacks the carve mend of commit `a573245` and the abstract.
-Releases 1.0.2, 1.0.1 (`bc2369f`) and 1.0 (`f1d1fb4`) stay buildable from their
-commits. Figures come from run 052 unless another run is named (the run table is
-`runs/README.rst`); the partition's layout and figures are those of run 051.
+Release 1.0.3 is commit `e4c8434`: signed off with `--release` from a clean
+clone (run 053, **SIGNOFF PASS** at the partition, 29 passed, and at the top,
+31 passed, lock and record passed), with every own check passing and the
+hand-off written from that commit. Its layout is that of run 052, laid out at
+commit `a150014`; the commits up to the release change only comments, documents
+and the hand-off's written causes. The partition's abstract now blocks each layer as far past the outline
+as the partition's own shapes reach (its edge rails and their via stacks, up to
+23 nm), since the top's router had left two M3 line ends 14 nm from them, which
+the sign-off's DRC did not see; the own check `metal-spacing` now measures every
+gap of both GDS files. The RTL is that of run 051; bench item `fifo_join` is new.
+Releases 1.0.2 (`5ed351b`), 1.0.1 (`bc2369f`) and 1.0 (`f1d1fb4`) stay buildable
+from their commits. Figures come from run 052 unless another run is named (the
+run table is `runs/README.rst`); the partition's layout and figures are those of
+run 051.
 Figures that involve the SRAM or FIFO macros rest on their typical-only views and
 are estimates: power, IR drop and the timing of paths into and out of the macros.
 
@@ -90,8 +90,8 @@ Closed:
   lands a lone port's last descriptors in its draining FIFO at every depth, and
   fails on a slot arbiter that marks such a port empty (`make bench-fails`);
 - both levels from RTL to GDS and views: **SIGNOFF PASS** at the partition and at
-  the top with `--record` (run 052), in the modes `func`, `shift` and `capture`,
-  with the locked die outlines, and every own check on the routed layouts (clock
+  the top with `--release` (run 053, release 1.0.3), in the modes `func`, `shift`
+  and `capture`, with the locked die outlines, and every own check on the routed layouts (clock
   insertion, skew and offsets across the hierarchy, flat timing in all three modes
   with the partitions' crossing bounds and the FIFO macro derate, hold-buffer area,
   SLVT share, scan shift through every chain, the four-state reset, the floorplan
@@ -107,8 +107,6 @@ Closed:
 
 Open: nothing in `signoff/pending`. Noted in the records:
 
-- Run 052 was signed off with `--record` in the working tree, not with `--release`
-  from a clean clone; the last release run is run 045 (release 1.0.2).
 - The sign-off's DRC runs the flow's deck on 240 of the top's 1,200 windows and 36
   of the partition's 48, and that deck's M3.S.1 leaves out polygons with an edge
   of 36 nm or less, so it passed two M3 line ends 14 nm apart (commit `2de8e7f`).
