@@ -58,7 +58,7 @@ so the descriptor only left late, which no item timed. A probe in the changed RT
 the flag wrong in ``workload``, ``banks``, ``classify`` and ``errors``, and in ``classify``
 port 6 held one descriptor for 26 ns while marked empty, with every run passing.
 
-Bench item ``fifo_join`` (commit ``886dde5``) gives port 3 a backlog of 4 to 8 cells at
+Bench item ``fifo_join`` (commit ``c406ffd``) gives port 3 a backlog of 4 to 8 cells at
 the top and a last two-cell frame whose descriptors land before, during or after the
 drain, in 140 trials, and requires every cell of a trial to leave in it. On the changed
 arbiter five trials keep cells:
